@@ -6,11 +6,12 @@ CONFIG := signoff/zenith_sar.toml
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all model bench checks ci ci-function ci-flow ci-early clean
+.PHONY: all model bench checks ci ci-function ci-flow ci-early signoff signoff-record check-final-floorplan check-scan check-em clean
 
 all: place
 
 -include flow/flow.mk
+-include flow/back.mk
 
 model:
 	bash protocol/run_models.sh
@@ -33,6 +34,35 @@ ci-early: place
 
 ci: ci-function checks ci-flow ci-early
 	@echo "ci: 4 passed, 0 failed"
+
+# sign-off
+# The command judges the final layout in every mode and corner, and the project's own checks cover what it
+# does not measure. Every check runs, whatever the others gave, and the target fails unless the command
+# prints SIGNOFF PASS and every own check passes.
+SIGNOFF_OUT := build/signoff/zenith_sar
+OWN_CHECKS := checks check-final-floorplan check-clocks check-topmetal2 check-scan check-em
+
+signoff: finish views
+	@failed=""; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff/zenith_sar.log; \
+	tail -n 1 build/signoff/zenith_sar.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off, failed:$$failed"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS and every own check passed"
+
+signoff-record: finish views
+	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)
+
+check-final-floorplan: finish
+	FLOORPLAN_DB=build/flow/results/6_final.odb openroad -exit -no_init flow/scripts/check_floorplan.tcl
+
+check-scan: finish
+	bash tests/scan/run.sh build/flow/results/6_final.v
+
+check-em:
+	$(or $(PYTHON_EXE),python3) flow/scripts/check_em.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(SIGNOFF_OUT)/ir
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1017,8 +1017,9 @@ Macro placement
      - West edge of the west arm, beside the utopia_rx pins
      - R0 or MX, pins facing its logic
    * - tx cell FIFO
-     - West edge of the south arm, beside the utopia_tx pins
-     - R0 or MX, pins facing its logic
+     - West edge of the west arm, below the utopia_tx pins, which stand just below the
+       utopia_rx pins
+     - MX, pins facing north toward its port logic
    * - CID map and context
      - Between the parser and the ring banks
      - R0 or MX
@@ -1029,7 +1030,11 @@ that carry no pins get a soft placement blockage. No macro is turned by 90 degre
 supply pins of every macro are Metal4 stripes that run across it from the pin edge, and only
 an unturned macro lets the horizontal Metal5 straps cross them.
 
-Each FIFO takes 137 um of the west edge. The two rows of 512x64 macros take about 1,610 um
+Both FIFOs stand in the west arm, so that the southwest corner of the south arm, where the
+AHB port's logic lies under its pins, is open to the logic north of it. With the tx FIFO in
+that corner, the AHB logic was boxed in by the FIFO, the pool macro and the die edges, and
+global routing stopped with 292 overflows there (runs/back_end.rst). Each FIFO takes 137 um of
+the west edge. The two rows of 512x64 macros take about 1,610 um
 of the south arm's 2,174 um width and about 560 um of its 934 um height, halos included, in
 the outline of the latest placement.
 
@@ -1044,8 +1049,9 @@ Pins
      - Ports
      - Pins at ``VCC_COUNT`` = 2
    * - West
-     - Clocks, resets, UTOPIA receive (north part, beside the rx FIFO), UTOPIA transmit (south
-       part, beside the tx FIFO), scan
+     - UTOPIA receive and transmit (north part, between the two FIFOs), the core and netref
+       clocks and resets (middle), the fabric clock and reset and scan (south part, beside the
+       AHB logic)
      - 86 on 1,554 um
    * - Notch, south-facing
      - ``voice_rx_*`` in the interface block's order

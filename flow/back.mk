@@ -48,14 +48,16 @@ define back_stamp
 endef
 
 BACK_CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/cts.tcl
-BACK_ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/route.tcl
+BACK_GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/global_route.tcl
+BACK_ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/route.tcl
 BACK_FINISH_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/finish.tcl
 BACK_VIEW_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef \
   $(FLOW_STAGE) $(BACK_DIR)/scripts/views.tcl
 
-.PHONY: cts route finish views check-clocks check-topmetal2 clean-back
+.PHONY: cts grt route finish views check-clocks check-topmetal2 clean-back
 
 cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/reports/6_final.png
 views: $(BACK_VIEWS)/zenith_sar_slow.lib $(BACK_VIEWS)/zenith_sar_fast.lib $(BACK_VIEWS)/zenith_sar.lef \
@@ -65,6 +67,8 @@ views: $(BACK_VIEWS)/zenith_sar_slow.lib $(BACK_VIEWS)/zenith_sar_fast.lib $(BAC
 
 $(FLOW_STAMPS)/cts.sha: $(BACK_CTS_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_CTS_INPUTS),$(BACK_CTS_SETTINGS))
+$(FLOW_STAMPS)/grt.sha: $(BACK_GRT_INPUTS) flow-stamp-force
+	$(call back_stamp,$(BACK_GRT_INPUTS),$(BACK_ROUTE_SETTINGS))
 $(FLOW_STAMPS)/route.sha: $(BACK_ROUTE_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_ROUTE_INPUTS),$(BACK_ROUTE_SETTINGS))
 $(FLOW_STAMPS)/finish.sha: $(BACK_FINISH_INPUTS) flow-stamp-force
@@ -76,7 +80,11 @@ $(FLOW_STAMPS)/views.sha: $(BACK_VIEW_INPUTS) flow-stamp-force
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(call RUN_STAGE,cts,4_cts)
 
-# global route with repair and antennas, fill, detailed route
+# global route with repair and antennas
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
+	$(call RUN_STAGE,global_route,5_1_grt)
+
+# fill, detailed route
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	$(call RUN_STAGE,route,5_route)
 
@@ -119,5 +127,5 @@ check-topmetal2: $(FLOW_RESULTS)/6_final.gds
 
 clean-back:
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_STAMPS)/cts.sha \
-	  $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/finish.sha $(FLOW_STAMPS)/views.sha
+	  $(FLOW_STAMPS)/grt.sha $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/finish.sha $(FLOW_STAMPS)/views.sha
 	rm -rf $(BACK_VIEWS)

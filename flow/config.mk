@@ -71,4 +71,4 @@ export MAX_ROUTING_LAYER = Metal5
 # Decap cells are kept out of the fill because they break the Metal1 rules next to routed wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-export NUM_CORES = 4
+export NUM_CORES = 8

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/results/1_2_yosys.v"
 odb = "build/flow/results/6_final.odb"
 gds = "build/flow/results/6_final.gds"
 
@@ -36,3 +36,71 @@ reason = "scan flops are swapped in and stitched into chains after the floorplan
 name = "scan_in*"
 modes = ["func"]
 input_pct = [0.0, 30.0]
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
+reason = "Gray pointers of the cell FIFO queues, counted in whole cells, each bit through its own sync_cell in the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.u_ahb_slave.request", "u_ahb_registers.u_register_file.acknowledge"]
+reason = "request and acknowledge of the four-phase register handshake between fabric and core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.u_ahb_slave.request_address", "u_ahb_registers.u_ahb_slave.request_write", "u_ahb_registers.u_ahb_slave.request_write_data"]
+reason = "address, direction and write data of a register access, held in fabric while the request is high and loaded in core only when the synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.u_register_file.read_data"]
+reason = "read data of a register access, held in core while the acknowledge is high and loaded into ahb_hrdata only when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.u_register_file.core_ready"]
+reason = "core register that is 0 in reset and 1 after the release, so that the AHB slave answers ERROR while the core is in reset without sampling the reset net"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.u_register_file.irq"]
+reason = "interrupt level, IRQ_STATUS and IRQ_ENABLE combined in a core register, which drives ahb_irq from fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_utopia_rx_toggle.toggle", "u_utopia_tx_toggle.toggle", "u_netref_toggle.toggle"]
+reason = "toggle flops of the clocks that may stop, sampled in core by the clock monitors"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_utopia_rx_port.cell_active"]
+reason = "cell-in-progress flag of the receive port, which tells the parser whether a flush lost a cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_utopia_rx_reset.u_domain_sync.q", "u_utopia_tx_reset.u_domain_sync.q"]
+reason = "release of a UTOPIA domain from reset, which clears the flush flag in core once it has crossed"
+
+# shift holds every reset port at 1 and scan_mode forces the synchronized resets and holds inactive, so the
+# reset entries apply to func alone
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_fabric_n", "rst_utopia_rx_n", "rst_utopia_tx_n", "rst_netref_n"]
+reason = "reset ports, asserted asynchronously and released through a two-flop synchronizer in each domain that they reach"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_utopia_rx_monitor.held", "u_utopia_tx_monitor.held"]
+reason = "clock-stop holds of the UTOPIA domains, asserted asynchronously from core and released through the domain's own synchronizer"
+
+# structure
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer starts on ahb_htrans[1] alone, because NONSEQ and SEQ are handled alike and IDLE and BUSY both get a zero-wait OKAY"

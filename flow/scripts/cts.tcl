@@ -91,7 +91,7 @@ proc build_tree {loads prefix fanout {extent 1e12}} {
       set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
       lassign [clear_of_macros $x $y] x y
       set buffer [odb::dbInst_create $::block $master ${prefix}_$::tree_buffers]
-      set branch [odb::dbNet_create $::block ${prefix}_$::tree_buffers]
+      set branch [odb::dbNet_create $::block ${prefix}_net_$::tree_buffers]
       incr ::tree_buffers
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -303,7 +303,7 @@ foreach net [lreverse [clock_nets [concat $roots $gated_roots]]] {
     set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
     lassign [clear_of_macros $x $y] x y
     set buffer [odb::dbInst_create $block $master clock_split_$splits]
-    set branch [odb::dbNet_create $block clock_split_$splits]
+    set branch [odb::dbNet_create $block clock_split_net_$splits]
     $branch setSigType CLOCK
     incr splits
     $buffer setLocation $x $y
@@ -429,7 +429,7 @@ proc pad_pin {iterm} {
   lassign [$iterm getAvgXY] found x y
   set master [[ord::get_db] findMaster [lindex $::env(BACK_TREE_BUFFERS) 0]]
   set buffer [odb::dbInst_create $::block $master clock_pad_$::tree_buffers]
-  set branch [odb::dbNet_create $::block clock_pad_$::tree_buffers]
+  set branch [odb::dbNet_create $::block clock_pad_net_$::tree_buffers]
   incr ::tree_buffers
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -690,8 +690,14 @@ report_tns -max
 # Slew, capacitance and fanout come first, for the nets that the trees moved. Setup and hold are then
 # repaired at both corners together, with a hold margin for the difference between the placement
 # estimate and the extracted parasitics.
+# Setup is repaired in the func reading that sign-off times, with scan_en held at 0, and hold in the flow's
+# reading, with scan_en free, so that the shift paths get their hold buffers too. With scan_en free, the
+# setup repair started on about 300 scan-enable paths that no mode times.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set ::flow_scan_en_free 0
+read_sdc $::flow_dir/constraints/zenith_sar_func.sdc
 repair_timing -setup -setup_margin $::env(BACK_SETUP_MARGIN) -max_passes $::env(BACK_REPAIR_PASSES)
+read_constraints
 repair_timing -hold -hold_margin $::env(BACK_HOLD_MARGIN) -max_buffer_percent 20
 
 detailed_placement

@@ -139,25 +139,21 @@ set channel $::env(MACRO_CHANNEL)
 set pin_pitch 4.2
 
 # west edge, south to north
-# A band along the south edge is left for the AHB port's logic, the transmit FIFO stands on it, and the utopia_tx
-# pins stand just above the FIFO, where its pins face. Scan and the fabric clock follow. The core clock enters at
-# the middle of the edge, and the utopia_rx pins stand just below the receive FIFO in the northwest corner.
-set utopia_tx_pins [concat {rst_utopia_tx_n clk_utopia_tx utopia_tx_clav utopia_tx_enb_n} \
-  [bus utopia_tx_addr 4 0] {utopia_tx_soc utopia_tx_prty} [bus utopia_tx_data 15 0]]
-set utopia_tx_from [expr {$margin_y + $::env(FABRIC_BAND_HEIGHT) + $fifo_height + $halo}]
-set utopia_tx_to [expr {$utopia_tx_from + ([llength $utopia_tx_pins] - 1) * $pin_pitch}]
-place_edge_pins west $utopia_tx_from $utopia_tx_to $utopia_tx_pins
+# The fabric clock and reset stand at the south end, beside the AHB port's logic in the southwest corner, and scan
+# follows. The core clock enters at the middle of the edge. Both FIFOs stand in the west arm, so that the
+# southwest corner stays open to the north: the utopia_rx pins stand just below the receive FIFO in the northwest
+# corner, and the utopia_tx pins just below them, above the transmit FIFO.
+set fabric_pins {rst_fabric_n clk_fabric}
+set fabric_from [expr {$margin_y + $::env(FABRIC_BAND_HEIGHT) / 2.0}]
+place_edge_pins west $fabric_from [expr {$fabric_from + $pin_pitch}] $fabric_pins
 
 set scan_pins {scan_mode scan_en}
 for {set chain 0} {$chain < 12} {incr chain} {
   lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set scan_from [expr {$utopia_tx_to + 5 * $pin_pitch}]
+set scan_from [expr {$fabric_from + 6 * $pin_pitch}]
 set scan_to [expr {$scan_from + ([llength $scan_pins] - 1) * $pin_pitch}]
 place_edge_pins west $scan_from $scan_to $scan_pins
-
-set fabric_pins {rst_fabric_n clk_fabric}
-place_edge_pins west [expr {$scan_to + 5 * $pin_pitch}] [expr {$scan_to + 6 * $pin_pitch}] $fabric_pins
 
 set core_pins {rst_netref_n clk_netref rst_core_n clk_core}
 set middle [expr {$height / 2.0}]
@@ -166,9 +162,19 @@ place_edge_pins west [expr {$middle - 3 * $pin_pitch}] $middle $core_pins
 set utopia_rx_pins [concat [bus utopia_rx_data 0 15] {utopia_rx_prty utopia_rx_soc utopia_rx_clav utopia_rx_enb_n} \
   [bus utopia_rx_addr 0 4] {clk_utopia_rx rst_utopia_rx_n}]
 set utopia_rx_to [expr {$height - $margin_y - $fifo_height - $halo}]
-place_edge_pins west [expr {$utopia_rx_to - ([llength $utopia_rx_pins] - 1) * $pin_pitch}] $utopia_rx_to $utopia_rx_pins
+set utopia_rx_from [expr {$utopia_rx_to - ([llength $utopia_rx_pins] - 1) * $pin_pitch}]
+place_edge_pins west $utopia_rx_from $utopia_rx_to $utopia_rx_pins
 
-# south edge, west to east, under the transmit FIFO's band and ending a halo short of the transmit pool
+set utopia_tx_pins [concat {rst_utopia_tx_n clk_utopia_tx utopia_tx_clav utopia_tx_enb_n} \
+  [bus utopia_tx_addr 4 0] {utopia_tx_soc utopia_tx_prty} [bus utopia_tx_data 15 0]]
+set utopia_tx_to [expr {$utopia_rx_from - 5 * $pin_pitch}]
+set utopia_tx_from [expr {$utopia_tx_to - ([llength $utopia_tx_pins] - 1) * $pin_pitch}]
+place_edge_pins west $utopia_tx_from $utopia_tx_to $utopia_tx_pins
+if {$utopia_tx_from - $halo - $fifo_height < $middle + $halo} {
+  utl::error FLW 11 "the transmit FIFO does not fit between the core clock pins and the utopia_tx pins"
+}
+
+# south edge, west to east, ending a halo short of the transmit pool
 set ahb_pins [concat {ahb_hsel ahb_hready ahb_hwrite} [bus ahb_htrans 1 0] [bus ahb_hsize 2 0] [bus ahb_haddr 11 0] \
   [bus ahb_hwdata 31 0] [bus ahb_hrdata 31 0] {ahb_hreadyout ahb_hresp ahb_irq}]
 set ahb_from [expr {$margin_x + $halo}]

@@ -88,11 +88,10 @@ place_at $context $west_x $table_y MX
 place_at $cid_map $east_x $table_y MX
 
 # cell FIFOs
-# Both stand unturned against the west edge beside their UTOPIA pins. The receive FIFO takes the northwest
-# corner above the utopia_rx pins, with its pins facing south toward the port and the parser. The transmit FIFO
-# stands a halo below the utopia_tx pins, mirrored so that its pins face north toward them and the mouth of the
-# channel, above the band that the AHB port's logic takes along the south edge. It stays below the upper
-# macro row, so that the west side of the south arm is open for routes that pass the rows.
+# Both stand unturned against the west edge of the west arm, beside their UTOPIA pins. The receive FIFO takes the
+# northwest corner above the utopia_rx pins, with its pins facing south toward the port and the parser. The transmit
+# FIFO stands a halo below the utopia_tx pins, mirrored so that its pins face north toward them. The southwest
+# corner, where the AHB port's logic lies, is left open to the north.
 set rx_fifo [find_macro *u_rx_fifo*]
 set tx_fifo [find_macro *u_tx_fifo*]
 set fifo_height [lindex [size_of $rx_fifo] 1]

@@ -278,7 +278,23 @@ foreach chain $chains {
 check_constraints
 check_exceptions
 buffer_ports -inputs -outputs
+
+# The clock gates' outputs are clock nets that the tree stage builds. Left free, they got about a hundred
+# repair buffers here, which the tree builder then skips.
+set gated_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gated_clocks [[$inst findITerm GCLK] getNet]
+  }
+}
+foreach net $gated_clocks {
+  $net setDoNotTouch 1
+}
+estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+foreach net $gated_clocks {
+  $net setDoNotTouch 0
+}
 
 # detailed placement
 detailed_placement
