@@ -40,11 +40,13 @@ ci: ci-function checks ci-flow ci-early
 # does not measure. Every check runs, whatever the others gave, and the target fails unless the command
 # prints SIGNOFF PASS and every own check passes.
 SIGNOFF_OUT := build/signoff/zenith_sar
+SIGNOFF_JOBS ?= 8
 OWN_CHECKS := checks check-final-floorplan check-clocks check-topmetal2 check-scan check-em
 
 signoff: finish views
-	@failed=""; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff/zenith_sar.log; \
+	@mkdir -p build/signoff; \
+	failed=""; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee build/signoff/zenith_sar.log; \
 	tail -n 1 build/signoff/zenith_sar.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -53,7 +55,7 @@ signoff: finish views
 	echo "make signoff: SIGNOFF PASS and every own check passed"
 
 signoff-record: finish views
-	signoff run $(CONFIG) --record --out $(SIGNOFF_OUT)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)
 
 check-final-floorplan: finish
 	FLOORPLAN_DB=build/flow/results/6_final.odb openroad -exit -no_init flow/scripts/check_floorplan.tcl

@@ -18,11 +18,14 @@ export BACK_HANG_REACH = 100
 export BACK_HANG_TOLERANCE = 0.05
 export BACK_PORT_REACH = 150
 export BACK_LEAF_WINDOW = 0.15
+export BACK_SINK_REACH = 150
 
 # timing repair, after the tree and on global routes
 export BACK_SETUP_MARGIN = 0.3
 export BACK_HOLD_MARGIN = 0.05
 export BACK_REPAIR_PASSES = 50
+export BACK_SLEW_MARGIN = 40
+export BACK_CAP_MARGIN = 40
 
 # routing
 export BACK_ADJUST_METAL2 = 0.65
@@ -35,8 +38,8 @@ export BACK_VIEWS_DIR = $(BACK_VIEWS)
 
 BACK_CTS_SETTINGS = $(foreach name,BACK_TREE_BUFFERS BACK_TRUNK_BUFFER BACK_TRUNK_STEP BACK_MACRO_CLEARANCE BACK_CTS_BUFFERS \
   BACK_CTS_ROOT_BUFFER BACK_CTS_CLUSTER_SIZE BACK_CTS_CLUSTER_DIAMETER BACK_CTS_BUFFER_DISTANCE BACK_HANG_REACH \
-  BACK_HANG_TOLERANCE BACK_PORT_REACH BACK_LEAF_WINDOW BACK_SETUP_MARGIN BACK_HOLD_MARGIN BACK_REPAIR_PASSES,$(name)=$($(name)))
-BACK_ROUTE_SETTINGS = $(foreach name,BACK_SETUP_MARGIN BACK_HOLD_MARGIN BACK_REPAIR_PASSES BACK_ADJUST_METAL2 \
+  BACK_HANG_TOLERANCE BACK_PORT_REACH BACK_LEAF_WINDOW BACK_SINK_REACH BACK_SETUP_MARGIN BACK_HOLD_MARGIN BACK_REPAIR_PASSES,$(name)=$($(name)))
+BACK_ROUTE_SETTINGS = $(foreach name,BACK_SETUP_MARGIN BACK_HOLD_MARGIN BACK_REPAIR_PASSES BACK_SLEW_MARGIN BACK_CAP_MARGIN BACK_ADJUST_METAL2 \
   BACK_ADJUST_METAL3 BACK_ADJUST_UPPER BACK_DIODE,$(name)=$($(name)))
 
 # Like the placement stages, each stage here runs again only when the content of its inputs or the
@@ -50,15 +53,19 @@ endef
 BACK_CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/cts.tcl
 BACK_GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/global_route.tcl
 BACK_ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/route.tcl
-BACK_FINISH_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/finish.tcl
+BACK_EXTRACT_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/extract.tcl
+BACK_ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_2_route_slow.spef $(FLOW_RESULTS)/5_2_route_fast.spef \
+  $(FLOW_STAGE) $(BACK_DIR)/scripts/eco.tcl
+BACK_FINISH_INPUTS = $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/finish.tcl
 BACK_VIEW_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef \
   $(FLOW_STAGE) $(BACK_DIR)/scripts/views.tcl
 
-.PHONY: cts grt route finish views check-clocks check-topmetal2 clean-back
+.PHONY: cts grt route eco finish views check-clocks check-topmetal2 clean-back
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_3_eco.odb
 finish: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/reports/6_final.png
 views: $(BACK_VIEWS)/zenith_sar_slow.lib $(BACK_VIEWS)/zenith_sar_fast.lib $(BACK_VIEWS)/zenith_sar.lef \
   $(BACK_VIEWS)/zenith_sar.gds $(BACK_VIEWS)/zenith_sar.v \
@@ -71,6 +78,10 @@ $(FLOW_STAMPS)/grt.sha: $(BACK_GRT_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_GRT_INPUTS),$(BACK_ROUTE_SETTINGS))
 $(FLOW_STAMPS)/route.sha: $(BACK_ROUTE_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_ROUTE_INPUTS),$(BACK_ROUTE_SETTINGS))
+$(FLOW_STAMPS)/extract.sha: $(BACK_EXTRACT_INPUTS) flow-stamp-force
+	$(call back_stamp,$(BACK_EXTRACT_INPUTS),)
+$(FLOW_STAMPS)/eco.sha: $(BACK_ECO_INPUTS) flow-stamp-force
+	$(call back_stamp,$(BACK_ECO_INPUTS),$(BACK_ROUTE_SETTINGS))
 $(FLOW_STAMPS)/finish.sha: $(BACK_FINISH_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_FINISH_INPUTS),)
 $(FLOW_STAMPS)/views.sha: $(BACK_VIEW_INPUTS) flow-stamp-force
@@ -87,6 +98,14 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 # fill, detailed route
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	$(call RUN_STAGE,route,5_route)
+
+# parasitics of the routed layout
+$(FLOW_RESULTS)/5_2_route_slow.spef $(FLOW_RESULTS)/5_2_route_fast.spef &: $(FLOW_STAMPS)/extract.sha
+	$(call RUN_STAGE,extract,5_2_extract)
+
+# hold repair on the extracted routed layout, with the touched nets routed again
+$(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha
+	$(call RUN_STAGE,eco,5_3_eco)
 
 # final database, netlist, abstract and parasitics
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v \
@@ -127,5 +146,5 @@ check-topmetal2: $(FLOW_RESULTS)/6_final.gds
 
 clean-back:
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_STAMPS)/cts.sha \
-	  $(FLOW_STAMPS)/grt.sha $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/finish.sha $(FLOW_STAMPS)/views.sha
+	  $(FLOW_STAMPS)/grt.sha $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/extract.sha $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/finish.sha $(FLOW_STAMPS)/views.sha
 	rm -rf $(BACK_VIEWS)

@@ -673,6 +673,48 @@ foreach root {clk_core clk_fabric clk_utopia_rx clk_utopia_tx} {
   puts [format "leaves of %s: %d hung again against %.3f ns" $root $moved $target]
 }
 
+# far sinks
+# A register hung straight on an upper branch can lie across a macro row from the branch's driver. One
+# such register was 570 um from its buffer and saw a 410 ps clock edge at the typical corner. A register
+# farther than the reach from its driver gets a leaf buffer of its own beside it.
+set far {}
+foreach root {clk_core clk_fabric clk_utopia_rx clk_utopia_tx clk_netref} {
+  foreach net [tree_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_buffer $inst] || [[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(BACK_SINK_REACH) * $dbu} {
+        lappend far $iterm
+      }
+    }
+  }
+}
+set master [[ord::get_db] findMaster [lindex $::env(BACK_TREE_BUFFERS) 0]]
+foreach iterm $far {
+  lassign [$iterm getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $master clock_pad_$::tree_buffers]
+  set branch [odb::dbNet_create $block clock_pad_net_$::tree_buffers]
+  $branch setSigType CLOCK
+  incr ::tree_buffers
+  set net [$iterm getNet]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $branch
+  [$buffer findITerm X] connect $branch
+  [$buffer findITerm A] connect $net
+}
+refresh_timing
+puts "far sinks given a leaf buffer: [llength $far]"
+
 # The repairs below leave every clock net as it is now. Setup repair had rebuffered the gated branch as data.
 foreach net [clock_nets {clk_core clk_fabric clk_utopia_rx clk_utopia_tx clk_netref}] {
   $net setDoNotTouch 1

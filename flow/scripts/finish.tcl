@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] stage.tcl]
 set ::clock_tree_built 1
-open_stage $results/5_route.odb
+open_stage $results/5_3_eco.odb
 set views $::env(BACK_VIEWS_DIR)
 file mkdir $views
 
@@ -40,17 +40,19 @@ puts -nonewline $stream $abstract
 close $stream
 
 # parasitics
-# The kit's extraction rules have one nominal corner. The slow view takes resistance and capacitance
-# 11% above it and the fast view 11% below, as sign-off's maximum and minimum RC corners do.
+# The kit's extraction rules have one nominal corner. The slow view takes the capacitance 12% above it and
+# the fast view 12% below, as sign-off's maximum and minimum RC corners do.
 define_process_corner -ext_model_index 0 nominal
-foreach {corner factor} {slow 1.11 fast 0.89} {
+foreach {corner factor} {slow 1.12 fast 0.88} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $results/6_final_$corner.spef
   read_spef -corner $corner $results/6_final_$corner.spef
 }
 
-# timing on extracted parasitics
+# timing on extracted parasitics, in the func reading that sign-off times
+set ::flow_scan_en_free 0
+read_sdc $::flow_dir/constraints/zenith_sar_func.sdc
 foreach {corner delay} {slow max fast min slow min} {
   puts [format "final %s %s: worst slack %.3f ns, total negative slack %.3f ns" $corner \
     [expr {$delay eq "max" ? "setup" : "hold"}] \

@@ -25,15 +25,23 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $repo
 # repair on global routes
 # Slew and capacitance are repaired from the routed lengths, then setup and hold. Each repair is followed
 # by legalisation and an incremental route of the nets that moved.
+# The margins are wide here, because the nets from the SRAM read registers in the channels extracted at
+# twice their global-route capacitance (0.6 against 0.3 pF), and broke the slew and capacitance limits
+# after routing while they met them here with the placement margins.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(BACK_SLEW_MARGIN) -cap_margin $::env(BACK_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
+# Setup is repaired in the func reading that sign-off times, with scan_en held at 0. Hold waits for the
+# extracted parasitics of the routed layout (eco.tcl): here every hold buffer rerouted its nets globally,
+# and 224 endpoints had not been repaired after 25 minutes.
+set ::flow_scan_en_free 0
+read_sdc $::flow_dir/constraints/zenith_sar_func.sdc
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(BACK_SETUP_MARGIN) -max_passes $::env(BACK_REPAIR_PASSES)
-repair_timing -hold -hold_margin $::env(BACK_HOLD_MARGIN) -max_buffer_percent 20
+read_constraints
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
