@@ -63,8 +63,9 @@ check-final-floorplan: finish
 check-scan: finish
 	bash tests/scan/run.sh build/flow/results/6_final.v
 
-check-em:
-	$(or $(PYTHON_EXE),python3) flow/scripts/check_em.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(SIGNOFF_OUT)/ir
+check-em: finish
+	timeout 900 openroad -python -no_splash -exit -threads 1 flow/scripts/check_em.py \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(SIGNOFF_OUT)/ir build/flow/results/6_final.odb
 
 clean:
 	rm -rf build/flow build/signoff
