@@ -105,7 +105,8 @@
       "+test=reset_lengths",
       "+test=clock_stop",
       "+test=workload",
-      "+test=registers"
+      "+test=registers",
+      "+test=tick_scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -43,7 +43,135 @@ change against the bench (not the sign-off command's own mutants):
    * - 97, next-octets write enable stuck at 1
      - Not observable: an entry is read only after a link to its buffer, and the link writes the
        right value; the buffer cannot become a tail again before it has been read and freed.
-   * - 91, 94, 96 (scheduler header match, writer cancel hit, context write-queue drop)
-     - Open. Each shows only in a one-cycle overlap of a header, a cancel or a table write with
-       the tick scan of the same channel; the sweep of arrival times that would reach them is
-       not written yet.
+   * - 91, scheduler header match
+     - Killed by the header sweep of ``test=tick_scan`` (see below). The mutant takes a release of
+       one slot for every slot of its channel, so a header decided in the cycle after the scan
+       releases another slot of the channel is discarded, and the model's packet is never played.
+   * - 96, context write-queue drop
+     - Still surviving, though the path is now tested. A table write can never meet a queued
+       scheduler write, because the arbiter grants it only with an empty write queue, so the drop
+       is reached only by the completion of a relock. The relock sweep of ``test=tick_scan``
+       kills a copy of the RTL that loses the drop for both queue entries, or for entry 1 alone,
+       because the older timer and playout sequence are then written over the relock with the
+       lock state 0 that the unlock copied into the queued write. The drawn mutant removes the
+       comparison of entry 0 only. A new write takes entry 0 whenever it is free, and entry 0 is
+       drained first, so the write of the channel waits there only if the context port is busy
+       in every cycle from the scan's decision to the relock's completion (see below).
+   * - 94, writer cancel hit
+     - Not observable. The mutant cancels every accepted entry of the channel instead of the one
+       on the cancelled slot, so it differs only while two accepted entries of one channel are in
+       the in-flight table. A header is discarded while another VCC has an open entry on the
+       channel, and the completing entry is valid only in the cycle after its packet's last event,
+       before the next header of the same VCC can enter the table. A probe bound into a private
+       build saw none of the 77 cancels of the whole bench meet a second entry of the channel.
+
+Tick scan sweeps
+================
+
+``test=tick_scan`` meets one playout tick per round and steps the arrival of one event over 48
+core cycles around the scan of its channel, counted from the model's tick. A round that lands in
+a bin already reached aims at the first one still missing, because the UTOPIA poll moves a cell
+by up to 80 ns. A sweep fails when a bin is never reached, when its outcome never changes, or
+when its outcomes interleave by more than two cycles. Prescale 32 gives 468 core cycles a tick.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Event stepped across the scan
+     - Outcomes
+   * - header
+     - Cell of a whole packet two ticks ahead of its release, while the scan releases another
+       slot of the channel
+     - Every packet is played at its tick
+   * - straddle
+     - Second cell of a straddling packet due at the tick
+     - Released, or late when the completion comes after the scan's decision
+   * - table write
+     - TABLE_COMMAND write of a context whose full slot the tick releases
+     - Played when the write follows the scan, discarded with the lock before it
+   * - relock
+     - Parser start of a cell that ends in four shortest packets (one on another channel, an
+       unlock and a relock of the channel, and a straddling header), with a header of VCC 1
+       waiting in the next cell
+     - Context reads back relocked, its timer decremented only when the scan followed the relock
+
+.. code-block:: text
+
+   header sweep: 109 rounds over offsets -44 to 3, 0 bins missing
+   straddle sweep: 44 of 114 released, outcome changes between offsets -25 and -25
+   table write sweep: 21 of 48 released, outcome changes between offsets -2 and -1
+   relock sweep: 26 of 48 scanned after the relock, outcome changes between offsets -39 and -38
+
+For the relock sweep the write of the channel must wait from the scan's decision to the relock's
+completion. The queue drains in any cycle in which no completion and no lookup takes the port,
+and shortest packets of one VCC leave one such cycle in every three. The write therefore survives
+only in entry 1, when the scan reads the channel before it and the channel itself in two free
+cycles just ahead of the burst, so that the earlier write in entry 0 takes the one free cycle,
+and the header of the other VCC fills the cycle before the relock's completion. Two of the 48
+rounds reach it with the bench's own timing, counted by a probe bound into a private build.
+
+A write in entry 0 needs a busy port in every cycle of that window. A search over the cycles in
+which events leave the event queue, timed freely within the two holds of the receive pipeline,
+found such a window only with two aborts a few cycles apart. The parser sends an abort at a cell's start field, or
+one for each VCC together at the end of a flush, with no event after them, and no pattern of
+that kind reaches it. Mutant 96 is therefore left as a survivor that the bench cannot reach.
+
+The run also holds two cases of the protocol models. In tick_finds_slot_being_read the reader
+holds a packet of LI 44 while ``voice_rx_ready`` is low, the tick of the sequence number four
+later sends nothing, and a header of that number is discarded. In
+cancelled_packet_keeps_writing, with both VCCs mapped to the channel, a tick cancels the claim of
+a VCC 0 packet between its two cells, two VCC 1 packets meanwhile are discarded, and the VCC 1
+packet parsed right after the tail takes the slot and is played with its own payload. For these
+the reference model now sends nothing at a tick that finds its slot being read, where it had
+stopped predicting the channel, and an open packet that changed the context holds its channel
+against the other VCC whether or not its claim was cancelled.
+
+Each hand-made mutant was applied to a private copy of the RTL and run against the bench, built
+with the bench check's own Verilator options.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the RTL
+     - Before
+     - After
+   * - Mutant 91
+     - every run passes
+     - ``test=tick_scan`` fails
+   * - Mutant 96 on both queue entries, or on entry 1
+     - every run passes
+     - ``test=tick_scan`` fails
+   * - Mutant 96 on entry 0, as drawn
+     - every run passes
+     - every run passes
+   * - Mutant 94
+     - every run passes
+     - every run passes
+   * - Simulation time of the bench check (s)
+     - 12.7
+     - 16.6 to 17.5
+   * - Mutants caught by the mutant check, all and control
+     - 93.3% and 75%
+     - 93.3% and 80%
+
+.. code-block:: text
+
+   mutant 91: ERROR 249395.0 ns: voice_rx: channel 1 played cid 65 uui 8 li 2, expected packet 59 (vcc 0 cid 65 li 2 uui 7 channel 1 seq 7)
+   mutant 96 on entry 1: ERROR 1215251.7 ns: context 7 reads 800c026000000080 after its relock, expected 800c027100000080 with a timer of 2 or 3
+
+A missing packet on a channel of period 1 shifts every later comparison by one, so mutant 91 stops
+at the error limit. The sweeps' own checks were seen to fail on constructed outcome lists (a
+missing bin, a single outcome, an interleave of ten cycles), and the two cases on copies of the
+RTL in which a header's slot lookup ignores the reader (with the RTL's assertions off, since one
+of them stops that copy first) and in which the one-VCC rule is removed.
+
+The mutant check, run once with this bench and the same draw, caught 91 in ``test=tick_scan``
+and listed these survivors.
+
+.. code-block:: text
+
+   survivor 94 (control): rtl/playout_writer.sv:477: 'entry_slot[i] == cancel_slot' stuck at 1, in the logic of u_playout_writer.cancel_hit
+   survivor 96 (control): rtl/channel_context.sv:329: 'queue_channel[entry] == next_address' stuck at 0 in 'next_write && next_override && queue_valid[entry] && queue_channel[entry] == next_address', in the logic of u_channel_context.queue_valid
+
+Survivors 2, 29, 97 and 101 are listed again, unchanged.
