@@ -963,24 +963,40 @@ the core area). The estimate below was made for 4 VCCs.
    * - West arm, beside the notch
      - 1,495 x 1,526 um
 
-Until the RTL is frozen the outline follows the synthesized area, and it becomes a limit at
-the freeze. The latest placement run set it from the synthesized area at 2 VCCs and 53%
-starting utilization.
+The RTL is frozen at commit 138ea68 (see *RTL freeze* below), and the outline that 53%
+starting utilization gave for its synthesized area is the block's outline from then on. The
+floorplan stage derives it from the cell and macro areas, so that a later RTL change that moved
+the area would move the outline too, and the floorplan check holds the starting utilization.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
-     - Latest placement
+     - Frozen outline
+   * - Die polygon (um, counter-clockwise from the origin)
+     - (0, 0), (2181.12, 0), (2181.12, 933.66), (1526.88, 933.66), (1526.88, 1557.36),
+       (0, 1557.36)
    * - Die bounding box
-     - 2,173.92 x 1,553.58 um
+     - 2,181.12 x 1,557.36 um, 3,396,789 um\ :sup:`2`
+   * - Die area of the L
+     - 2,988,740 um\ :sup:`2`
    * - Notch at the northeast corner
-     - 652.32 x 619.92 um
-   * - South arm, under the notch
-     - 2,173.92 x 933.66 um
-   * - West arm, beside the notch
-     - 1,521.60 x 1,553.58 um
+     - 654.24 x 623.70 um
+   * - Core margin (west and east, south and north)
+     - 20.16 um, 18.90 um
+   * - Starting utilization over the L-shaped core
+     - 53.04%
+
+Sign-off's ``die_area_um2`` figure is the bounding box, 3,396,789 um\ :sup:`2`.
+
+RTL freeze
+----------
+
+The RTL (``rtl/`` and ``design.json``'s sources) is frozen at commit 138ea68. From the freeze on,
+an RTL change needs a reason from a report, a review finding or a failing test, and is named with
+it in the commit. The design as frozen passes the bench, coverage and mutant checks in CI; the
+open items at the freeze are listed in the README and in ``signoff/pending``.
 
 Floorplan
 =========

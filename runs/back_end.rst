@@ -1,27 +1,185 @@
-=====================================
-Back-end stages, first bring-up
-=====================================
+=====================
+Back end to sign-off
+=====================
 
-``flow/back.mk`` and the scripts ``cts.tcl``, ``route.tcl``, ``finish.tcl``, ``views.tcl``,
-``check_clocks.tcl`` and ``check_topmetal2.py`` were run on the placed database of 12:27
-(RTL before the second timing round), not on the current placement, and ``back.mk`` is not yet
-included by the top Makefile.
+First bring-up
+==============
 
-Clock tree: ``make cts`` gave ``worst slack max 0.19``, ``tns max 0.00`` and
-``worst slack min 0.05`` at placement estimates, core arrivals from 1.926 to 2.287 ns (skew
-0.361 ns, insertion 2.287 ns) and every interface's port registers within 65 ps of their mean.
-The stock tree had put the SRAM clock pins at 0.67 to 1.39 ns against registers at 3.41 ns;
-a four-buffer double-width trunk and 400 um buffer spacing, with branch buffers split to the
-fanout limit of 8, brought insertion to 2.44 ns and then 2.287 ns. The placer's repair had put
-101 buffers on the gated clock net, which the tree builder then skipped (CTS-0105, core skew
-1.437 ns); the stage now removes them first.
+The back-end stages were first run on the placed database of 12:27 (RTL before the second timing
+round). The clock tree met its skew and insertion targets at placement estimates (core arrivals
+1.926 to 2.287 ns, port registers within 65 ps of their mean), after the SRAM clock pins were
+taken off the builder's macro tree and a double-width trunk was drawn from the west pin to the
+centroid of the core registers.
 
-Routing: ``make route`` stopped at global route with ``2 / 2 / 292`` overflow and
-``[ERROR GRT-0116]``. 219 of the 292 hot spots have no capacity at all, over the tx FIFO and in
-the gap between it and the pool macro, where the AHB logic is boxed in by the FIFO, the pool
-and the die edges. The floorplan has to change there before routing can go on.
+Global route then stopped:
 
-Test routes of copies with the overflow allowed reached the GDS and the views, but are not a
-measure of the design: after extraction the core skew check failed at 0.883 ns (limit 0.6),
-from about 270 SRAM capture registers in the channels arriving late on detoured routes.
-``check_topmetal2.py`` passed on that GDS and failed on a copy with one TopMetal2 box added.
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   ...
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+with 292 overflows, 219 of them on spots of no capacity over the tx FIFO and in the 61 um gap
+between it and the pool macro. The tx FIFO stood over the AHB logic in the southwest corner, and
+that logic, whose nets reach the whole core, was boxed in by the FIFO, the pool macro and the die
+edges. Test routes with the overflow allowed were not a measure of the design (extracted core skew
+0.883 ns from detoured routes).
+
+Floorplan change
+================
+
+Both cell FIFOs now stand in the west arm, the tx FIFO below the utopia_tx pins and those just
+below the utopia_rx pins, and the fabric and scan pins moved to the south end of the west edge,
+beside the AHB logic (commit 9f7484a). A trial global route of the new placement, before any
+repair, had no overflow:
+
+.. code-block:: text
+
+   Metal2          182983        100378           54.86%             0 /  0 /  0
+   Metal3          335981        177960           52.97%             0 /  0 /  0
+   Metal4          446429        101835           22.81%             0 /  0 /  0
+   Metal5          564651        111584           19.76%             0 /  0 /  0
+   Total          1530044        491757           32.14%             0 /  0 /  0
+
+Hold repair at global route
+===========================
+
+With hold repair at global route, each hold buffer rerouted its nets globally
+(``GlobalRouter::updateDirtyRoutes`` under ``RepairHold::makeHoldDelay``), and 224 endpoints were
+still being repaired after 25 minutes. The run was stopped. Setup is now repaired there in the
+func reading (scan_en held at 0), and hold waits for the routed layout. The global-route stage then
+took 4 min 47 s: no overflow, setup -0.19 ns and hold -0.34 ns at global-route estimates.
+
+Detailed route and the first sign-off run
+=========================================
+
+Detailed routing (8 threads) took 15 min 26 s, with three antenna rounds, and ended with no
+violation and no antenna fault. That layout, taken to GDS without the ECO, was given to the whole
+sign-off run (``signoff run`` on a copy of the configuration, 30 minutes on 6 cores). Every check
+passed but these:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 144 pins over; worst u_playout_reader.returned[41]$_DFF_P_/D 4.518 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 68 pins over; worst u_playout_ring.u_ring_bank1.read_data[17]$_DFFE_PP_/Q 567 fF (at most 300)
+   FAIL  slack        29 of 36 items passed
+         fail setup/func/slow_1p08V_125C: -1.8375 ns (at least 0), u_playout_ring.read_bank3[1]$_DFF_PN0_/Q to u_playout_reader.returned[10]$_DFF_P_/D; 144 of 14461 endpoints miss
+         fail hold/func/fast_1p32V_m40C: -0.26044 ns (at least 0), ... to u_playout_ring.u_ring_bank0.u_macro/A_DIN[3]; 115 of 14427 endpoints miss
+   FAIL  clocks       32 of 34 items passed
+         fail slew/func/typ_1p20V_25C: 404.19 ps (at most 150), u_playout_writer.ring_write_data[7]$_SDFFCE_PN0P_/CLK; 3 of 6854 pins over
+   SIGNOFF FAIL f1 (not signed off): 26 passed; failed: slack, clocks, electrical, record
+
+DRC (main and extra rules) and LVS passed on that GDS, as did equivalence, the RTL comparison,
+the bench on both netlists, crossings, grid, IR drop, antennas and the mutants.
+
+Hold ECO
+========
+
+The ECO stage (``eco.tcl``) repairs slew, hold and setup on the extracted routed layout and
+routes again only the nets whose pins, cells or cell sizes changed. Two faults were met on the way,
+both on a copy of an older routed database:
+
+* Extraction in the same session dropped the router's patches, and the detailed router then
+  found 366,263 faults in its first pass (97,260 of them Metal2 minimum area) and did not converge.
+  Extraction now has a session of its own (``extract.tcl``).
+* The router cannot read back its own wires to the off-grid pins of the macros and the ports
+  (``[ERROR DRT-1010] Unsupported non-orthogonal wire``). Those nets are routed again too.
+
+On the real layout the ECO inserted 165 hold buffers and 49 repair buffers, resized 84 cells,
+rerouted 3,439 nets in 14 min 28 s, and ended with no routing or antenna fault. Sign-off on it
+(run ``run1``) left one hold miss of 5 ps at the fast corner, but setup at -1.457 ns (80
+endpoints) and 40 slew and 40 capacitance misses:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -1.4567 ns (at least 0), u_voice_tx_port.port_octets[0]$_DFFE_PN0P_/Q to u_tx_packer.offset[3]$_DFFE_PN0P_/D
+   fail hold/func/fast_1p32V_m40C: -0.005398 ns (at least 0), ... to u_playout_ring.u_ring_bank2.u_macro/A_DIN[22]; 1 of 14427 endpoints miss
+
+The path shows the cause: the ECO's own repair had put a ``sg13g2_buf_1`` (``fanout12352``) on a
+290 fF net with a 1.83 ns edge. The nets that a repair changes lose their extracted parasitics,
+and with no estimate behind them they were taken as bare pins (``EST-0027``).
+
+Diagnosis of the slew and capacitance misses
+--------------------------------------------
+
+On 477 sampled nets the extracted wire capacitance was 0.83 of the global-route estimate (median),
+and 1.21 on nets above 50 fF, but the nets from the SRAM read registers in the channels came out
+at twice it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Placement estimate
+     - Global-route estimate
+     - Extracted
+   * - ``u_playout_ring.bank_data[81]``
+     - 0.2 pF, 1.47 ns
+     - 0.3 pF, 1.69 ns
+     - 0.6 pF, 3.54 ns
+   * - ``u_playout_ring.pin_address[11]``
+     - 0.1 pF, 0.75 ns
+     - 0.3 pF, 1.85 ns
+     - 0.5 pF, 3.27 ns
+
+They met the slew limit (2.507 ns) at global route with the 10% margin and failed after routing.
+
+Changes for the next run
+------------------------
+
+Commit 445f67e: global route repairs slew and capacitance with 40% margins; the ECO estimates the
+nets it changes from the placement; registers more than 150 um from their clock driver get a leaf
+buffer beside them (the 404 ps clock edge was a register hung on an upper branch 570 um away,
+across a macro row); extraction scales capacitance by 1.12 and 0.88, as sign-off's RC corners do.
+
+Clock skew and insertion after routing
+======================================
+
+The project's clock check on the ECO'd layout (slow corner, extracted) failed:
+
+.. code-block:: text
+
+   core        6584 registers  8 macro pins: arrival 1.703 to 2.888 ns
+   FAIL core skew 1.185 ns within 0.6 ns
+   FAIL core insertion delay 2.888 ns within 2.7 ns
+   FAIL fabric skew 0.603 ns within 0.6 ns
+
+The latest core registers were the SRAM read registers in the channel between the macro rows. The
+same check with global-route parasitics (``CHECK_CLOCKS_SPEF=global``, new for this purpose) gave
+1.057 ns and 2.852 ns, so tree changes can be judged at global route. The clock path to one of them:
+
+.. code-block:: text
+
+     4    0.414    0.150    0.182    1.955 ^ clkbuf_8_170__f_clock_trunk_011451/X (sg13g2_buf_8)
+                   0.945    0.487    2.443 ^ clkbuf_leaf_957_clock_trunk_011451/A (sg13g2_buf_8)
+
+The builder fed the channel's leaves from branch points across the upper row, and the routes
+around the macros made that branch net 0.41 pF with a 0.95 ns edge. The channel's 373 registers
+and the four SRAM clock pins facing it now get a tree of their own, fed by a ``sg13g2_buf_16`` in
+the gap between the upper row's macros and hung on the core tree like the port subtrees. On a
+trial tree and global route of the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route estimate
+     - Before
+     - Channel tree
+   * - core skew
+     - 1.057 ns
+     - 0.539 ns
+   * - core insertion delay
+     - 2.852 ns
+     - 2.396 ns
+   * - fabric skew
+     - 0.585 ns
+     - 0.585 ns
+   * - setup / hold (flow reading)
+     - +0.13 / -0.53 ns
+     - +0.18 / -0.18 ns
+
+The fabric's 0.59 ns came from the registers that the small tree hangs straight on the root net,
+0.74 ns against about 1.14 ns for the 81 AHB port registers; those registers of the fabric and
+UTOPIA clocks are now balanced one by one when they lie more than 0.3 ns from their mean. That
+change was not tried on its own before the clean-checkout run below.

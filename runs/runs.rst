@@ -80,3 +80,53 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - not run
      - 42,701 placed
      - 693,525 (at synthesis)
+   * - Placement, FIFOs in the west arm (:doc:`back_end`)
+     - 9f7484a
+     - placement
+     - +0.123 / 0.0
+     - +22.669
+     - -0.242
+     - not run
+     - not run
+     - 45,676 placed
+     - 731,514 (global placement)
+   * - Trial global route of that placement, no repair (:doc:`back_end`)
+     - 9f7484a
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 0 (was 292)
+     - not run
+     - not recorded
+     - not recorded
+   * - Global route with hold repair, stopped after 25 min (:doc:`back_end`)
+     - 9f7484a with the stage changes of 445f67e in progress
+     - global route
+     - +0.127 at global-route estimates
+     - not timed
+     - -0.335, repair not finished
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - Detailed route, no ECO, whole sign-off run (:doc:`back_end`)
+     - 9f7484a with the stage changes of 445f67e in progress
+     - GDS, sign-off
+     - -1.838 / 144 endpoints (sign-off)
+     - met (sign-off)
+     - -0.260 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 46,309 placed
+     - 798,040 (sign-off)
+   * - Hold ECO on the routed layout, sign-off run1 (:doc:`back_end`)
+     - 9f7484a with the stage changes of 445f67e in progress
+     - GDS, sign-off
+     - -1.457 / 80 endpoints (sign-off)
+     - met (sign-off)
+     - -0.005 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded

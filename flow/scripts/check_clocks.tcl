@@ -37,6 +37,12 @@ if {$parasitics eq "placement"} {
   puts "note: parasitics estimated from placement, not extracted"
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
+} elseif {$parasitics eq "global"} {
+  puts "note: parasitics estimated from a global route, not extracted"
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-$::env(MAX_ROUTING_LAYER)
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
 } else {
   read_spef $parasitics
 }

@@ -517,6 +517,90 @@ proc hang_branch {iterm root target branch} {
   return [list [[$top getNet] getName] $depth]
 }
 
+# channel between the macro rows
+# The registers and SRAM clock pins in the channel between the two rows of 512x64 macros get a tree of their
+# own, fed from a buffer in the gap between the upper row's macros. The builder had fed their leaves from
+# branch points across the rows, and the routes around the macros made those leaves 0.8 ns late once routed
+# (0.41 pF on one branch net, where the placement estimate saw a straight wire over the macro).
+proc macro_box {pattern} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      return [$inst getBBox]
+    }
+  }
+  utl::error FLW 52 "no macro matches $pattern"
+}
+set lower_west [macro_box *u_tx_pool*]
+set lower_east [macro_box *u_ring_bank0*]
+set upper_west [macro_box *u_ring_bank1*]
+set upper_east [macro_box *u_ring_bank2*]
+set channel_x0 [expr {min([$lower_west xMin], [$upper_west xMin])}]
+set channel_x1 [expr {max([$lower_east xMax], [$upper_east xMax])}]
+set channel_y0 [expr {[$lower_west yMax] - $dbu}]
+set channel_y1 [expr {[$upper_west yMin] + $dbu}]
+
+set channel_sinks {}
+foreach net [tree_nets clk_core] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [is_buffer $inst] || [$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$x >= $channel_x0 && $x <= $channel_x1 && $y >= $channel_y0 && $y <= $channel_y1} {
+      lappend channel_sinks $iterm
+    }
+  }
+}
+foreach entry $detached {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found x y
+  if {$root eq "clk_core" && [[[$iterm getInst] getMaster] isBlock] && $x >= $channel_x0 && $x <= $channel_x1 && $y >= $channel_y0 && $y <= $channel_y1} {
+    lappend channel_sinks $iterm
+  }
+}
+set channel_registers {}
+foreach iterm $channel_sinks {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend channel_registers $iterm
+  }
+}
+
+# Buffers that the move left without loads go, from the leaves up.
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach net [tree_nets clk_core] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength [$net getITerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  array unset ::tree
+}
+
+set channel_top [build_tree $channel_sinks channel_tree 4 [expr {$::env(BACK_CTS_CLUSTER_DIAMETER) * $dbu}]]
+set master [[ord::get_db] findMaster $::env(BACK_TRUNK_BUFFER)]
+set mouth [odb::dbInst_create $block $master channel_mouth]
+set mouth_net [odb::dbNet_create $block channel_mouth_net]
+$mouth_net setSigType CLOCK
+$mouth setLocation [expr {([$upper_west xMax] + [$upper_east xMin]) / 2}] [expr {([$upper_west yMin] + [$upper_west yMax]) / 2}]
+$mouth setPlacementStatus PLACED
+[$mouth findITerm X] connect $mouth_net
+$channel_top connect $mouth_net
+refresh_timing
+set target [mean_arrival [register_clock_pins clk_core]]
+lassign [hang_branch [$mouth findITerm A] clk_core $target $channel_registers] net depth
+array unset ::tree
+puts [format "channel: %d sinks (%d registers) on their own tree from %s, %.3f ns deep, at %.3f ns against %.3f ns" \
+  [llength $channel_sinks] [llength $channel_registers] $net $depth [mean_arrival $channel_registers] $target]
+
 # clock gates
 # A gate joins the tree where its own latency and its branch's bring its registers to the mean arrival of
 # the others.
@@ -620,7 +704,7 @@ foreach {interface pattern} $interfaces {
 foreach entry $detached {
   lassign $entry iterm root
   set inst [$iterm getInst]
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [$iterm getNet] ne "NULL"} {
     continue
   }
   set port [lindex [split [[$iterm getMTerm] getName] _] 0]
@@ -646,12 +730,13 @@ foreach entry $detached {
 # leaves
 # A leaf whose registers arrive away from the mean of their clock is hung again like a branch. The builder
 # had taken branch points into the channels between macros, and a leaf beyond a macro came 0.3 ns late.
+# The channel's own leaves stay on its tree.
 foreach root {clk_core clk_fabric clk_utopia_rx clk_utopia_tx} {
   set target [mean_arrival [register_clock_pins $root]]
   set moved 0
   foreach net [tree_nets $root] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [string match channel_tree* [[$driver getInst] getName]]} {
       continue
     }
     set registers {}
@@ -671,6 +756,25 @@ foreach root {clk_core clk_fabric clk_utopia_rx clk_utopia_tx} {
     incr moved
   }
   puts [format "leaves of %s: %d hung again against %.3f ns" $root $moved $target]
+}
+
+# The small trees hang some registers straight on the root net, beside their port subtree, and those
+# arrived up to 0.59 ns ahead of the fabric registers on it. A register of these clocks more than twice the
+# leaf window away from their mean is balanced on its own.
+foreach root {clk_fabric clk_utopia_rx clk_utopia_tx} {
+  set registers [register_clock_pins $root]
+  set target [mean_arrival $registers]
+  set moved 0
+  foreach iterm $registers {
+    if {abs([late_arrival $iterm] - $target) > 2 * $::env(BACK_LEAF_WINDOW)} {
+      $iterm disconnect
+      refresh_timing
+      balance $iterm $root $target 0.0 [list late_arrival $iterm]
+      incr moved
+    }
+  }
+  array unset ::tree
+  puts [format "registers of %s: %d balanced on their own against %.3f ns" $root $moved $target]
 }
 
 # far sinks
