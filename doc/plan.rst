@@ -1100,5 +1100,8 @@ to the centroid of the core registers, where the tree starts. This keeps the ins
 within 2.7 ns and the skew within 0.6 ns over the L. The utopia_rx and utopia_tx trees serve
 the port logic beside the west edge, the fabric tree the AHB logic in the southwest, and the
 netref tree only the toggle flop and its synchronizer. Each interface's port registers hang
-on one subtree of their clock and arrive within 150 ps of its mean. Reset and scan enable are
-buffered as trees at fanout 8, like the clocks.
+on one subtree of their clock and arrive within 150 ps of its mean. The registers and SRAM
+clock pins in the channel between the two rows of 512x64 macros hang on a subtree of their own,
+fed from a buffer in the gap between the upper row's macros, because routes from branch points
+across the rows go around the macros. Reset and scan enable are buffered as trees at fanout 8,
+like the clocks.

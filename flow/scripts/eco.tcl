@@ -6,9 +6,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set block [ord::get_db_block]
 
 # extracted parasitics of the routed layout, from their own session
-# Nets that the repairs below change are estimated from the placement. Without an estimate they were
-# taken as bare pins, and a repair buffer was left driving 290 fF with a 1.8 ns edge.
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_2_route_$corner.spef
 }
@@ -43,9 +40,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# The antenna diodes of the route stages count as loads, and took a few fanout buffers past the library's
-# limit of 8. Slew, capacitance and fanout are repaired first, on the extracted wires.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Nets that a repair changes lose their extracted parasitics and have no estimate here (EST-0027): a
+# repair_design at this point left a buffer driving 290 fF with a 1.8 ns edge, and an estimate from the
+# placement cannot be mixed with the extracted values (EST-0104). Slew and capacitance are therefore
+# repaired at global route, with wide margins, and this stage adds only hold buffers, which drive short
+# nets beside their loads, and resizes cells for setup.
 repair_timing -hold -hold_margin $::env(BACK_HOLD_MARGIN) -max_buffer_percent 20
 set ::flow_scan_en_free 0
 read_sdc $::flow_dir/constraints/zenith_sar_func.sdc
