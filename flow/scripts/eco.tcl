@@ -49,8 +49,9 @@ repair_timing -hold -hold_margin $::env(BACK_HOLD_MARGIN) -max_buffer_percent 20
 set ::flow_scan_en_free 0
 read_sdc $::flow_dir/constraints/zenith_sar_func.sdc
 # Setup is mended by sizing and pin swaps alone: rebuffering reads the trees of the global routes, which a
-# routed layout no longer has (RSZ-0074).
-repair_timing -setup -setup_margin 0.0 -max_passes $::env(BACK_REPAIR_PASSES) -skip_buffering -skip_gate_cloning \
+# routed layout no longer has (RSZ-0074). The margin covers the nets that are routed again below: sized to
+# +0.014 ns on the old routes, the layout came out at -0.213 ns once routed and extracted.
+repair_timing -setup -setup_margin $::env(BACK_SETUP_MARGIN) -max_passes $::env(BACK_REPAIR_PASSES) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal
 detailed_placement
 
