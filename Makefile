@@ -6,7 +6,7 @@ CONFIG := signoff/zenith_sar.toml
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all model bench checks ci ci-function ci-flow ci-early signoff signoff-record check-final-floorplan check-scan check-em clean
+.PHONY: all model bench checks ci ci-function ci-flow ci-early signoff check-final-floorplan check-scan check-em clean
 
 all: place
 
@@ -41,21 +41,20 @@ ci: ci-function checks ci-flow ci-early
 # prints SIGNOFF PASS and every own check passes.
 SIGNOFF_OUT := build/signoff/zenith_sar
 SIGNOFF_JOBS ?= 8
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := checks check-final-floorplan check-clocks check-topmetal2 check-scan check-em
 
 signoff: finish views
 	@mkdir -p build/signoff; \
 	failed=""; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee build/signoff/zenith_sar.log; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee build/signoff/zenith_sar.log; \
 	tail -n 1 build/signoff/zenith_sar.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off, failed:$$failed"; exit 1; fi; \
 	echo "make signoff: SIGNOFF PASS and every own check passed"
-
-signoff-record: finish views
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)
 
 check-final-floorplan: finish
 	FLOORPLAN_DB=build/flow/results/6_final.odb openroad -exit -no_init flow/scripts/check_floorplan.tcl
