@@ -86,8 +86,9 @@ both on a copy of an older routed database:
 * The router cannot read back its own wires to the off-grid pins of the macros and the ports
   (``[ERROR DRT-1010] Unsupported non-orthogonal wire``). Those nets are routed again too.
 
-On the real layout the ECO inserted 165 hold buffers and 49 repair buffers, resized 84 cells,
-rerouted 3,439 nets in 14 min 28 s, and ended with no routing or antenna fault. Sign-off on it
+On the real layout the ECO, which then also repaired slew and capacitance, inserted 165 hold
+buffers and 49 repair buffers, resized 84 cells, rerouted 3,439 nets in 14 min 28 s, and ended
+with no routing or antenna fault. Sign-off on it
 (run ``run1``) left one hold miss of 5 ps at the fast corner, but setup at -1.457 ns (80
 endpoints) and 40 slew and 40 capacitance misses:
 
@@ -129,7 +130,7 @@ Changes for the next run
 ------------------------
 
 Commit 445f67e: global route repairs slew and capacitance with 40% margins; the ECO estimates the
-nets it changes from the placement; registers more than 150 um from their clock driver get a leaf
+nets it changes from the placement (later dropped, see below); registers more than 150 um from their clock driver get a leaf
 buffer beside them (the 404 ps clock edge was a register hung on an upper branch 570 um away,
 across a macro row); extraction scales capacitance by 1.12 and 0.88, as sign-off's RC corners do.
 
@@ -183,3 +184,98 @@ The fabric's 0.59 ns came from the registers that the small tree hangs straight 
 0.74 ns against about 1.14 ns for the 81 AHB port registers; those registers of the fabric and
 UTOPIA clocks are now balanced one by one when they lie more than 0.3 ns from their mean. That
 change was not tried on its own before the clean-checkout run below.
+
+ECO without its own slew repair
+===============================
+
+On a trial copy of the flow at 872d6ae (same placement, 6 threads), the ECO stopped at its first
+repair:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+because an estimate from the placement cannot be mixed with read parasitics. The ECO now adds hold
+buffers and resizes cells for setup only (b48ca02), and slew and capacitance are left to the
+global-route repair. On that trial, the extracted layout before the ECO read -1.196 ns of func
+setup; the ECO sized it to +0.014 ns on the routes it started from, and once its 2,750 touched nets
+were routed again the final extraction read -0.213 ns. With the setup repair aiming at the 0.3 ns
+margin of the other stages (27ee420), the trial ended at +0.065 ns setup and +0.028 ns hold, and
+the sign-off command's timing checks on it gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       34 of 34 items passed
+   FAIL  electrical   9 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 10 pins over; worst u_playout_ring.u_ring_bank2.u_macro/A_DIN[18] 0.7148 ns (at most 0.5952)
+         fail capacitance/func/slow_1p08V_125C: 12 pins over; worst _49954_/X 695.2 fF (at most 600)
+
+The remaining slew misses are SRAM data inputs, whose Liberty limit is 0.595 ns at the slow corner,
+and the capacitance misses are the longest nets from the channel's read registers. Both need a
+repair on extracted parasitics that can judge the nets it creates, which the ECO does not have yet.
+
+make signoff from a clean checkout
+==================================
+
+A clean clone of b6bfbd5 (the flow of 872d6ae with the ECO changes above) ran ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``: 50 minutes from synthesis to the views on 8 threads, the
+ECO again for its last change (13.5 minutes), and 27 minutes for the command and the own checks.
+The command gave:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 19 items passed, 169 s
+         fail slew/func/slow_1p08V_125C: 10 pins over; worst u_playout_ring.u_ring_bank2.u_macro/A_DIN[18] 0.7804 ns (at most 0.5952)
+         fail capacitance/func/slow_1p08V_125C: 12 pins over; worst _49954_/X 695.2 fF (at most 600)
+   PASS  slack        36 of 36 items passed, 170 s
+   PASS  clocks       34 of 34 items passed, 353 s
+   PASS  drc          3 of 3 items passed, 1509 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL zenith_sar (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+(``lock`` is not applicable in a clone without the lock folder beside it; CI and the working
+checkout compare it.) Setup is +0.065 ns (func, slow) and hold +0.042 ns (func, fast); the
+figures are in runs/signoff.csv and the README. The own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - latency, four-state (``make checks``)
+     - pass (8 cycles; 272,181 output checks, none unknown)
+   * - ``check-final-floorplan``
+     - failed on its own fault: its chain trace looked through buffers but not through the hold
+       repair's delay cells, and read chain 0 as 29 flops. It now looks through both and passes on
+       that database (all 12 chains, 6,854 flops).
+   * - ``check-clocks``
+     - core skew 0.545 ns, insertion 2.352 ns; fabric skew 0.604 ns (limit 0.6), failed; the
+       other domains pass, port registers within 17 to 94 ps of their mean
+   * - ``check-topmetal2``
+     - pass
+   * - ``check-scan``
+     - pass, 12 chains of 6,854 flops
+   * - ``check-em``
+     - pass, worst 0.133 of the limit (VSS Metal1)
+
+Trial of a hand repair of slew and capacitance
+==============================================
+
+After that run, a trial ECO on a copy (872d6ae's placement and tree, 6 threads) put a
+``sg13g2_buf_8`` beside each driver over its capacitance limit and a ``sg13g2_buf_4`` beside each
+load pin over its slew limit, 18 buffers, after the hold and setup repairs. The command's timing
+checks on it:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst hold12013/X 306.6 fF (at most 300), _49915_/Y 306.4 fF (at most 300)
+   FAIL  slack        30 of 36 items passed
+         fail hold/func/slow_1p08V_125C: -0.087651 ns (at least 0), u_playout_writer.ring_write_data[46]$_DFFE_PP_/Q to u_playout_ring.u_ring_bank0.u_macro/A_DIN[46]; 4 of 14427 endpoints miss
+
+The slew misses were gone and capacitance fell to two pins 2% over, but a buffer at an SRAM input
+took the load off the hold repair's delay cell in front of it, which then ran faster, and four
+hold endpoints failed. The change is not in the flow. The next step is to place these buffers
+ahead of the hold repair, with a margin on the capacitance limit, and to run it from a clean
+checkout.

@@ -154,6 +154,23 @@ The runs above called the script directly, not through ``make check-em``. The li
 as the LEF gives them, one value a layer, with no dependence on width or temperature. AC limits
 (RMS and peak) on signal nets are not part of this check.
 
+Final layout
+============
+
+``make signoff`` at b6bfbd5 ran the check on the final database with that run's IR currents
+(242,787 VDD and 232,481 VSS Metal1 segments among the rest):
+
+.. code-block:: text
+
+   VDD   Metal1        242787      1   0.1307     0.0575   0.440 um  (403.395, 582.120)-(405.600, 582.120)
+   VDD   Via1            4843    0.4   0.0152     0.0427     7 cuts  (55.160, 786.240)
+   VDD   TopVia1         5947    1.4   0.0102     0.0427     3 cuts  (55.160, 786.240)
+   VSS   Metal1        232481      1   0.1330     0.0346   0.260 um  (333.230, 601.350)-(333.395, 601.020)
+   PASS em: worst ratio 0.1330 on VSS Metal1 at (333.230, 601.350)-(333.395, 601.020)
+
+The TopMetal1 straps read no current, because the IR analysis feeds each supply over its 43
+TopMetal1 pins as ideal sources.
+
 Reading of the cut-layer limits
 ===============================
 

@@ -130,3 +130,33 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - 0 (router)
      - not recorded
      - not recorded
+   * - Trial tree with the channel subtree, global route (:doc:`back_end`)
+     - 872d6ae
+     - global route
+     - +0.18 (flow reading)
+     - not timed
+     - -0.18 (flow reading)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - make signoff, clean checkout (:doc:`back_end`)
+     - b6bfbd5
+     - GDS, sign-off
+     - +0.065 / 0.0 (sign-off)
+     - +22.558 (sign-off)
+     - +0.042 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 46,338 placed
+     - 804,349 (sign-off)
+   * - Trial hand repair of slew and capacitance in the ECO (:doc:`back_end`)
+     - b6bfbd5 with a trial ECO
+     - GDS, timing checks
+     - +0.117 (sign-off)
+     - not timed
+     - -0.088 (sign-off, slow), 4 endpoints
+     - 0
+     - not run
+     - not recorded
+     - not recorded

@@ -101,3 +101,24 @@ renamed passed on all 12 chains with the same lengths, behind the built clock tr
 
 The simulation runs at zero delay, so shift timing is left to the shift mode of the timing
 sign-off.
+
+Final netlist
+=============
+
+``make signoff`` at b6bfbd5 ran the check on the final netlist (``build/flow/results/6_final.v``,
+after the clock trees, the repairs and the hold ECO, whose delay cells sit on some scan paths):
+
+.. code-block:: text
+
+   traced 6854 of 6854 scan flops in 12 chains
+   chain  0  clk_core       length  823  pass
+   ...
+   chain  8  clk_fabric     length   90  pass
+   chain  9  clk_utopia_rx  length   79  pass
+   chain 10  clk_utopia_tx  length   98  pass
+   chain 11  clk_netref     length    3  pass
+   SCAN PASS 12 chains
+
+Chains 0 to 7 hold 823 core flops each. The run is zero-delay, so it shows the chains' order and
+the scan_mode force at each region reset register (review finding R6), not shift timing, which
+the sign-off command judges in mode shift.

@@ -273,7 +273,7 @@ judge [expr {$high_wires == 0}] "$high_wires signal wire segments above Metal5"
 
 # scan chains
 # Each chain runs from scan_in to scan_out through the scan inputs, in one clock domain, and never ends
-# on a synchronizer's first stage. Buffers on the way are looked through.
+# on a synchronizer's first stage. Buffers and the hold repair's delay cells on the way are looked through.
 proc sinks_through_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -281,7 +281,7 @@ proc sinks_through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
       set found [concat $found [sinks_through_buffers [[$inst findITerm X] getNet]]]
     } else {
       lappend found $iterm

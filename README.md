@@ -9,69 +9,91 @@ headers, and sends them on a UTOPIA Level 2 transmit port. It is one flat block,
 in IHP SG13G2 at a 120 MHz core clock, with eight SRAM macros. It is built with two VCCs
 (`VCC_COUNT = 2`, from the trial synthesis in runs/).
 
-<img src="runs/placed.png" width="480" alt="placed zenith_sar: the L outline with the DSP notch at the northeast, FIFOs on the west edge, ring and pool SRAMs in the south arm">
+<img src="runs/layout.png" width="480" alt="routed zenith_sar: the L outline with the DSP notch at the northeast, both cell FIFOs on the west edge, ring and pool SRAMs in two rows in the south arm">
 
-The picture is the placed design (first placement, commit 8b84234's flow on the RTL of
-7f8e693): the notch for the DSP interface block at the northeast, the two cell FIFOs against
-the west edge, the four 512x64 SRAMs in two rows in the south arm, and the context strip and
-CID map above them.
+The picture is the routed layout of the final database of the clean-checkout `make signoff`
+run at b6bfbd5: the notch for the DSP interface block at the northeast, the two cell FIFOs
+against the west edge with the UTOPIA pins between them, the four 512x64 SRAMs in two rows in
+the south arm with the datapath channel between them, and the context strip and CID map above.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through placement; the clock tree,
-routing, GDS and the full `signoff run` have not been run on it yet. Figures name the run and
-commit that gave them.
+The design is **not signed off**. `make signoff` was run from a clean checkout of b6bfbd5 to
+GDS, with `signoff run` in both modes at the slow, typical and fast corners; its verdict was
+SIGNOFF FAIL, with `electrical` the only failed check of the command (27 passed), and two own
+checks failed: `check-clocks` on fabric skew, and `check-final-floorplan`, whose chain trace
+did not look through the hold repair's delay cells (fixed after the run, and passing on that
+database). The items that failed stand in `signoff/pending` with their figures. There is one
+level, `zenith_sar`, so flat timing across a hierarchy does not apply. Figures name the run and
+commit that gave them; "sign-off" below is that run (runs/back_end.rst, runs/runs.rst).
 
 | Target | Result | Source |
 |---|---|---|
-| Function of requirement 1, self-checking bench | all 9 runs pass | `make ci` (`signoff --only bench`), commit 01a25be |
-| Throughput, at most 64 core cycles per cell | rx 38, tx 53 | `FIGURE` lines of `test=workload`, 01a25be |
-| Parser's last word to playout write, at most 9 cycles | 8 cycles | `tests/latency/run.sh`, 138ea68 |
-| Requirement 5 run (clock stops under traffic, under 50,000 cycles) | passes on RTL (34,248 core cycles at 7b2f388); not yet run on a netlist | `test=clock_stop`, `make ci`, 01a25be |
-| Mutants (85% of 30, 70% of 20 in control) | 93.3% and 75%, 7 survivors (runs/mutants.rst) | `make ci-function` (`signoff --only mutants`), a404b6f |
-| Coverage, 90% of lines and branches | 99.2% lines, 98.5% branches | `make ci` (`signoff --only coverage`), 01a25be |
-| No control output unknown after reset (four-state) | passes | `tests/fourstate/run.sh`, 138ea68 |
-| Starting utilization 53% | 53.04% of the L core (die 2,181.12 x 1,557.36 um, notch 654.24 x 623.70 um) | floorplan check, `make ci`, 01a25be |
-| Setup met in func and shift, slow corner with OCV | met at placement (func +0.129 ns, shift +21.898 ns, no negative slack); not yet after the tree and routing | `make ci` (`make place`), 01a25be, ideal clocks |
-| Hold met at the fast corner | **open**: -0.250 ns at placement, ideal clocks, before any hold repair | `make ci`, 01a25be |
-| Recovery and removal on every reset pin | not measured (no clock tree yet) | |
-| Skew within 0.6 ns, insertion at most 2.7 ns | not measured (no clock tree yet) | |
-| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns) | constraints pass the early sign-off run | `signoff --early` on the placed database |
-| Static IR drop within 3%, DC electromigration | not measured (no routed grid) | |
-| About 31,000 placed cells | **open**: 42,701 placed, of which 6,074 are tie cells | `make ci` (`make place`), 01a25be |
-| DRC, LVS, antennas | not run | |
+| Function of requirement 1, self-checking bench | all 10 runs pass on the RTL, and on the synthesized and final netlists | sign-off `bench` and `gatesim`, b6bfbd5 |
+| Throughput, at most 64 core cycles per cell | rx 38, tx 53 | sign-off figures of `test=workload`, b6bfbd5 |
+| Parser's last word to playout write, at most 9 cycles | 8 cycles | `make checks` in `make signoff`, b6bfbd5 |
+| Requirement 5 run (clock stops under traffic, under 50,000 cycles) | passes on the RTL and on the final netlist | `test=clock_stop` in sign-off `bench` and `gatesim`, b6bfbd5 |
+| Mutants (85% of 30, 70% of 20 in control) | 93.3% and 80%, 6 survivors (runs/mutants.rst) | sign-off `mutants`, b6bfbd5 |
+| Coverage, 90% of lines and branches | 99.3% lines, 98.6% branches | sign-off `coverage` (also in CI), b6bfbd5 |
+| No control output unknown after reset (four-state) | passes | `make checks`, b6bfbd5 |
+| Starting utilization 53% | 53.04% of the L core; outline 2,181.12 x 1,557.36 um with a 654.24 x 623.70 um notch | `check-final-floorplan`, b6bfbd5 |
+| Setup met in func and shift, slow corner with OCV | met: func +0.065 ns, shift +22.558 ns | sign-off `slack`, b6bfbd5 |
+| Hold met, fast corner too | met: func +0.042 ns and shift +0.049 ns at the fast corner (+0.138 ns slow, +0.073 ns typical) | sign-off `slack`, b6bfbd5 |
+| Recovery and removal on every reset pin, both corners | met (part of the 36 slack items) | sign-off `slack`, b6bfbd5 |
+| Skew within 0.6 ns per domain, insertion at most 2.7 ns | core 0.545 / 2.352 ns, utopia_rx 0.185 / 0.688, utopia_tx 0.218 / 0.769, netref 0.002 / 0.259; **fabric skew 0.604 ns, open** (insertion 1.180) | `check-clocks`, slow corner, extracted, b6bfbd5 |
+| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers near their mean | met; port registers within 17 to 94 ps of their interface's mean | sign-off `sdc`, `slack`, `clocks`, b6bfbd5 |
+| Slew, capacitance, fanout | **open**: 10 SRAM data inputs over the slew limit (worst 0.780 ns against 0.595 ns) and 12 pins over capacitance (worst 695 fF against 600 fF) | sign-off `electrical`, b6bfbd5 |
+| Static IR drop within 3% | 0.059% (0.70 mV), fed at the block's 43 TopMetal1 pins of each supply as ideal sources, so an estimate of the block's own share | sign-off `ir`, b6bfbd5 |
+| DC electromigration | met: worst 0.133 of the limit (VSS Metal1); via limits read as mA per cut (runs/electromigration.rst) | `check-em`, b6bfbd5 |
+| No TopMetal2 shape (TM2.bR) | none in the GDS | `check-topmetal2`, b6bfbd5 |
+| Scan chains shift on the final netlist | all 12 chains (6,854 flops) return their patterns | `check-scan`, b6bfbd5 |
+| About 31,000 placed cells | **open**: 46,338 placed (31,600 logic cells at synthesis, 6,854 flops, tie cells, trees, repair and hold buffers) | sign-off `placement`, b6bfbd5 |
+| DRC, LVS, antennas, routing | DRC clean (main and extra rules), LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing`, b6bfbd5 |
+| Equivalence and RTL comparison | pass | sign-off `equiv`, `rtl`, b6bfbd5 |
+| Clock-domain crossings | 137 crossings, all with a listed scheme | sign-off `crossings`, b6bfbd5 |
+| Power (typical corner, workload) | 55.4 mW | sign-off `power`, b6bfbd5 |
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 138ea68 (doc/plan.rst, *RTL freeze*): from then on an RTL change
+needs a reason from a report, a review finding or a failing test. The outline that 53% starting
+utilization gave is the die polygon (0, 0), (2181.12, 0), (2181.12, 933.66), (1526.88, 933.66),
+(1526.88, 1557.36), (0, 1557.36) um, with a bounding box of 2,181.12 x 1,557.36 um
+(3,396,789 um2, sign-off's `die_area_um2`) and an L of 2,988,740 um2.
 
 ## Status
 
-What is closed: the RTL of every unit, its bench and reference model, the protocol models, the
-specification and the interface, the constraints of both modes, and the flow through placement
-on the designed L floorplan. What is open:
+What is closed: the RTL (frozen at 138ea68, doc/plan.rst), its bench and reference model, the
+protocol models, the specification and the interface, the constraints of both modes, and the
+flow from synthesis to GDS and the hand-off views, all from `make`. What is open:
 
-- Timing after placement. Setup repair at placement and two RTL rounds took placed func setup
-  from -9.229 to +0.129 ns (runs/placement.rst); nothing after placement has been timed in the
-  project's flow.
-- Size. The placed count is well above the planned 31,000: the RTL grew by about 2,200 logic
-  cells in the timing rounds, the kit's flops all have a reset pin, and each unreset flop gets
-  its own tie cell (6,074 of them).
-- The back end: the stages after placement are in flow/ (`flow/back.mk`, not yet included by
-  the Makefile). On an earlier placement the clock tree met its skew and insertion targets at
-  placement estimates, but global routing stops with 292 overflow over the tx FIFO, so there is
-  no routed database, GDS or hand-off view (runs/back_end.rst). No full `signoff run` has been
-  made and nothing is signed off.
+- Electrical: 10 SRAM data-input pins over their slew limit and 12 pins over capacitance at
+  the slow corner (signoff/pending). The nets from the read registers in the channel between
+  the macro rows extracted at about twice their global-route capacitance, and the ECO stage has
+  no repair that judges the nets it creates. A trial ECO that buffers the offending pins by hand
+  was started after this run and is not part of its figures.
+- Fabric skew is 0.604 ns against 0.6 ns: the registers that the small fabric tree hangs on its
+  root arrive 0.6 ns ahead of the AHB port subtree once extracted, while the placement estimate
+  put them together.
+- Size. 46,338 placed cells against the planned 31,000: the kit's flops all have a reset pin, so
+  each unreset flop gets its own tie cell, and the trees, repair and hold buffers follow.
+- The IR drop figure rests on ideal sources at the block's TopMetal1 pins; the chip's own grid
+  and bumps are not modelled, so it is the block's share only.
 - The protocol models find, with a third VCC, a release write that can erase a newer packet in
   the same slot (doc/models.rst). The delivered build has two VCCs and passes; `make model`
   reports that run as failed until the writer treats a slot with a pending release write as
-  busy.
-- Mutants: seven survive at a404b6f; three are shown unobservable with two VCCs, one is partly
-  covered and three are open (runs/mutants.rst).
+  busy. The RTL is frozen without this change.
+- Mutants: six survive; four are argued unobservable from the ports with two VCCs, one is
+  partly covered and one (94) needs two writer entries of one channel at once, which the
+  design rules out (runs/mutants.rst).
 - In RTL simulation from a random initial state, assertions can fire at the first core edge,
   because a region reset register that starts at 1 sees no falling reset edge. Hardware resets
   are level-sensitive; the netlists and the zero-initialized runs are not affected.
 - Yosys's slang front end dropped a conditional write through a variable part-select in the
-  playout writer, so its synthesized netlist and the mutant analysis disagreed with Verilator.
-  The write now uses constant selects. A random differential run of the writer against its
-  Yosys reading showed no other difference, and the mutant check runs every bench run on the
-  RTL as Yosys reads it, which passes since; no check covers this class of construct as such.
+  playout writer. The write now uses constant selects, and the mutant check runs every bench
+  run on the RTL as Yosys reads it; no check covers this class of construct as such.
+- The DC electromigration check reads the kit's via limits as mA per cut; read per square um
+  of cut area, Via1 to Via4 would stand near their limit (runs/electromigration.rst).
 
 ## Layout of the repository
 
@@ -79,10 +101,10 @@ on the designed L floorplan. What is open:
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `zenith_sar.sv` is the top |
 | tb/, model/ | self-checking top-level testbench and its reference model |
-| tests/ | the project's own checks: parser-to-playout latency, four-state simulation |
+| tests/ | the project's own checks: parser-to-playout latency, four-state simulation, scan shift through every chain |
 | protocol/ | Murphi models of slot and buffer ownership and of the context pipeline |
-| flow/ | ORFS configuration, constraints by mode, and the Tcl stages from floorplan onwards |
-| signoff/ | sign-off configuration and the specification's limits |
+| flow/ | ORFS configuration, constraints by mode, the Tcl stages from floorplan to the final database and views, and the own checks of the layout (floorplan, clocks, electromigration, TopMetal2) |
+| signoff/ | sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, design review, reset note, integration notes, protocol models |
 | runs/ | runs table, run records and the layout picture |
 
@@ -103,6 +125,19 @@ latency and four-state checks, the flow through placement (which stops on an unc
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) with
 the floorplan check, and `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan` and `make place` run the flow stages, each again
-only when the content of its inputs changes; `make model` runs the protocol models (outside
-CI); `make bench` runs the bench alone.
+`make signoff` rebuilds from the checkout to GDS and the hand-off views (`build/views`: GDS,
+LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC of both modes), runs
+`signoff run signoff/zenith_sar.toml` and then the project's own checks: `make checks` (latency
+and four-state), `check-final-floorplan` (utilization, keep-outs, pin sides and order, macro
+orientation, chains and layers on the final database), `check-clocks` (skew and insertion per
+domain and port-register windows at the slow corner on the extracted layout), `check-topmetal2`
+(no TopMetal2 shape in the GDS, so the kit's TM2.bR holds), `check-scan` (a pattern shifted through
+every chain of the final netlist) and `check-em` (DC electromigration of the grid from the
+sign-off IR currents). It fails unless the command prints SIGNOFF PASS and every own check
+passes. It takes about 50 minutes to the views and 30 more for the command, on 8 threads.
+`make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv.
+
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` and
+`views` run the flow stages, each again only when the content of its inputs or the values of
+its settings change; `make model` runs the protocol models (outside CI); `make bench` runs the
+bench alone.
