@@ -92,6 +92,9 @@ flow from synthesis to GDS and the hand-off views, all from `make`. What is open
 - Yosys's slang front end dropped a conditional write through a variable part-select in the
   playout writer. The write now uses constant selects, and the mutant check runs every bench
   run on the RTL as Yosys reads it; no check covers this class of construct as such.
+- Each stage saves its database, but only the final layout has a picture (`make finish`, from the
+  GDS): OpenROAD cannot save images without a display (GUI-0078), and no picture of the
+  intermediate stages is drawn from their DEF yet.
 - The DC electromigration check reads the kit's via limits as mA per cut; read per square um
   of cut area, Via1 to Via4 would stand near their limit (runs/electromigration.rst).
 
