@@ -276,6 +276,20 @@ checks on it:
 
 The slew misses were gone and capacitance fell to two pins 2% over, but a buffer at an SRAM input
 took the load off the hold repair's delay cell in front of it, which then ran faster, and four
-hold endpoints failed. The change is not in the flow. The next step is to place these buffers
-ahead of the hold repair, with a margin on the capacitance limit, and to run it from a clean
-checkout.
+hold endpoints failed. A second trial put the 20 buffers ahead of the hold repair, which then
+inserted 66 hold buffers:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst eco_load_1212466/A 2.627 ns (at most 2.507), _39172_/Y 2.617 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold12013/X 311.7 fF (at most 300)
+   FAIL  slack        30 of 36 items passed
+         fail hold/func/slow_1p08V_125C: -0.05894 ns (at least 0), u_playout_ring.pin_address[14]$_DFF_P_/Q to u_playout_ring.u_ring_bank1.u_macro/A_ADDR[5]; 3 of 14427 endpoints miss
+
+Setup was +0.094 ns. A buffer at the far end of a long net leaves the net's own edge as slow as
+before, and the hold repair of the new nets works without their parasitics, so neither trial
+closed both checks, and the change is not in the flow. What the next round needs is a repair on
+extracted parasitics that also estimates the nets it creates: buffers along the long nets from
+the channel's read registers (or those registers drawn nearer their loads at placement), and a
+second extraction and hold pass after them.

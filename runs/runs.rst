@@ -160,3 +160,13 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - not run
      - not recorded
      - not recorded
+   * - Trial hand repair ahead of the hold repair (:doc:`back_end`)
+     - b6bfbd5 with a trial ECO
+     - GDS, timing checks
+     - +0.094 (sign-off)
+     - not timed
+     - -0.059 (sign-off, slow), 3 endpoints
+     - 0
+     - not run
+     - not recorded
+     - not recorded

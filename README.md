@@ -70,8 +70,9 @@ flow from synthesis to GDS and the hand-off views, all from `make`. What is open
 - Electrical: 10 SRAM data-input pins over their slew limit and 12 pins over capacitance at
   the slow corner (signoff/pending). The nets from the read registers in the channel between
   the macro rows extracted at about twice their global-route capacitance, and the ECO stage has
-  no repair that judges the nets it creates. A trial ECO that buffers the offending pins by hand
-  was started after this run and is not part of its figures.
+  no repair that judges the nets it creates. Two trial ECOs that buffered the offending pins
+  by hand, after this run, cleared most of them but broke hold at three or four SRAM inputs
+  (runs/back_end.rst); they are not in the flow and not part of its figures.
 - Fabric skew is 0.604 ns against 0.6 ns: the registers that the small fabric tree hangs on its
   root arrive 0.6 ns ahead of the AHB port subtree once extracted, while the placement estimate
   put them together.
