@@ -23,12 +23,14 @@ Hand-off views
      - Abstract with the L outline, pins, supply pins on TopMetal1 and obstructions on Metal1
        to Metal5
    * - Liberty
-     - Timing models at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). The
-       SRAM macros enter the fast model with their -55 C data, the fastest the PDK gives.
+     - Timing models at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), each
+       written in a session of its own. The SRAM macros enter the fast model with their -55 C
+       data, the fastest the PDK gives.
    * - Netlist
      - Verilog netlist with scan chains
    * - SPEF
-     - Extracted parasitics
+     - Extracted parasitics at the slow and fast corners: the kit's nominal extraction rules
+       with the capacitance 12% above and below them
    * - SDC
      - Constraints for the ``func`` and ``shift`` modes
    * - Reset note
@@ -136,9 +138,9 @@ The order of the pins on the two notch edges is that of the DSP cluster's interf
 is given in *Zenith-SAR interface*. Signal pins are on Metal2 and Metal3.
 
 The outline is a 1.4:1 rectangle with its northeast corner, 30% of the width by 40% of the
-height, cut out. It is set from the synthesized area at 53% starting utilization and follows
-that area until the RTL is frozen. The latest placement run gave a die bounding box of
-2,173.92 x 1,553.58 um with a notch of 652.32 x 619.92 um.
+height, cut out. It was set from the synthesized area at 53% starting utilization and is fixed
+with the RTL freeze: a die bounding box of 2,181.12 x 1,557.36 um with a notch of
+654.24 x 623.70 um (the polygon is in *Zenith-SAR specification*, section *Size and outline*).
 
 Supply
 ======
