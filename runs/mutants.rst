@@ -175,3 +175,14 @@ and listed these survivors.
    survivor 96 (control): rtl/channel_context.sv:329: 'queue_channel[entry] == next_address' stuck at 0 in 'next_write && next_override && queue_valid[entry] && queue_channel[entry] == next_address', in the logic of u_channel_context.queue_valid
 
 Survivors 2, 29, 97 and 101 are listed again, unchanged.
+
+Weaknesses of the new sweeps, found while writing them and not yet covered:
+
+* The relock sweep reaches a queued write in the context's entry 1 in 2 of its 48 rounds, but
+  whether it still does is not checked from the ports: a timing change could move it off that
+  cycle while the sweep passes.
+* Each sweep fails if its event never crosses the tick scan, so an RTL timing change that moves
+  a crossing out of the 48-cycle window shows as a failed run, not a silent pass.
+* The context write queue is not first-in first-out once entry 0 frees while entry 1 holds an
+  older write. That matters only for two queued writes of one channel, which one scan per
+  channel rules out, but that argument has not been checked by a model or a test.

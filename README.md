@@ -84,9 +84,9 @@ flow from synthesis to GDS and the hand-off views, all from `make`. What is open
   the same slot (doc/models.rst). The delivered build has two VCCs and passes; `make model`
   reports that run as failed until the writer treats a slot with a pending release write as
   busy. The RTL is frozen without this change.
-- Mutants: six survive; four are argued unobservable from the ports with two VCCs, one is
-  partly covered and one (94) needs two writer entries of one channel at once, which the
-  design rules out (runs/mutants.rst).
+- Mutants: six survive. Survivors 2, 29 and 97 are argued unobservable with two VCCs, 94 and 96
+  are argued unreachable from the ports (96 only on queue entry 0; the same fault on entry 1 is
+  now caught), and 101 is partly covered (runs/mutants.rst).
 - In RTL simulation from a random initial state, assertions can fire at the first core edge,
   because a region reset register that starts at 1 sees no falling reset edge. Hardware resets
   are level-sensitive; the netlists and the zero-initialized runs are not affected.
