@@ -5,12 +5,71 @@ DC electromigration on the power grid
 The sign-off IR analysis writes the current in every resistor of its grid model for each supply
 net (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` in the sign-off output), but it does not
 judge current density. ``flow/scripts/check_em.py`` compares these currents with the DC limits
-of the technology LEF (``DCCURRENTDENSITY AVERAGE``), which are in mA per um of width on routing
-layers and in mA per cut on cut layers. It runs in the OpenROAD Python shell::
+of the technology LEF (``DCCURRENTDENSITY AVERAGE``), which it first holds to the kit's process
+specification. It runs in the OpenROAD Python shell::
 
    openroad -python -no_splash -exit -threads 1 flow/scripts/check_em.py \
      $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef build/signoff/zenith_sar/ir \
      build/flow/results/6_final.odb
+
+Limits
+======
+
+The DC limits of the process are given in the SG13G2 Process Specification (Rev. 1.2, section
+2.15, Maximum Current Densities). They are set for a failure fraction below 0.01 % after 11 years
+of operation at 105 C (measurement condition A.v in its section 4, Attachment A). Metal lines
+are limited per um of width, with a fixed current for the narrowest lines, and contacts and vias
+are limited per via. The SG13G2 Layout Rules (Rev. 0.4, rules V1.a, Vn.a and TV1.a in sections
+5.19 to 5.21) allow a single cut size on each via layer, so a via of the specification is one
+0.19 um cut on Via1 to Via4 and one 0.42 um cut on TopVia1.
+
+.. list-table:: Limits of the grid's layers
+   :header-rows: 1
+
+   * - Layer
+     - Process specification
+     - Technology LEF
+     - Used by the check
+   * - Metal1
+     - 0.36 mA up to 0.36 um wide, 1 mA/um above
+     - 1
+     - 1 mA/um
+   * - Metal2 to Metal5
+     - 0.6 mA from 0.2 to 0.3 um wide, 2 mA/um above
+     - 2
+     - 2 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 15
+     - 15 mA/um
+   * - Via1 to Via4
+     - 0.4 mA per via (0.19 um cut)
+     - 0.4
+     - 0.4 mA per cut
+   * - TopVia1
+     - 1.4 mA per via (0.42 um cut)
+     - 1.4
+     - 1.4 mA per cut
+
+The cut-layer values of the LEF are therefore limits per cut, and the check reads them so. The LEF
+standard defines ``DCCURRENTDENSITY`` on a cut layer per square um of cut area. Read that way, the
+0.4 would allow 0.0144 mA on a 0.19 um cut, about 28 times less than the kit gives, and it would
+put the seven-cut stacks at 0.99 of their limit on the route-stage layout and 0.42 on the final
+one. That reading is not the kit's and is not used.
+
+For lines wider than 0.36 um (Metal1) or 0.3 um (Metal2 to Metal5) the LEF and the specification
+agree. Below that width the specification allows a fixed current that is higher than the
+per-width value (0.36 mA on a 0.26 um Metal1 pin finger, against 0.26 mA). The check keeps the
+per-width value there, because the sign-off corner of 125 C lies above the 105 C at which the kit
+states its limits. The check fails when the LEF gives a layer a higher limit than the
+specification or a limit for a layer that the specification does not list, and when a grid via
+has a cut of another size than the kit's, for which no per-via limit exists.
+
+The kit gives no limit at 125 C and no rule to derate to it, so the check applies the 105 C values
+unchanged. As an estimate only, Black's equation with a current exponent of 2 and the activation
+energy of 0.7 to 0.9 eV usual for aluminium lines (values that the kit does not state) puts the
+limits for the same lifetime at 125 C at 0.50 to 0.58 of those at 105 C. The worst ratio on the
+final layout, 0.133, would then be 0.27 at most.
 
 Method
 ======
@@ -29,16 +88,85 @@ outline. The rows matched to one via are added and shared among all of its cuts.
 for the 36-cut vias on the SRAM pins, which the solver splits into two or three rows each. On
 this layout every other via has exactly one row.
 
-The check fails on a segment over its limit, on a segment with no shape or via under it, on a
-layer without a limit, on a limit given as a table, and on any line that cannot be read. It
-reads every ``*.current.csv`` in the folder and fails if there is none.
+The solver holds the TopMetal1 straps, which are the block's supply pins, at the supply voltage,
+so their own rows read no current. Each strap is therefore also judged on the sum of the
+currents of the TopVia1 vias under it, as if the whole load entered the strap at one end. This is
+an upper bound on the current that any part of the strap carries from the chip's grid.
 
-Result
-======
+The check fails on a segment or strap over its limit, on a segment with no shape or via under it,
+on a via with a cut of another size than the kit's, on a layer without a limit, on a limit above
+the specification's, on a limit given as a table, and on any line that cannot be read. It reads
+every ``*.current.csv`` in the folder and fails if there is none.
 
-The layout checked is an intermediate one, the routed database of the route stage before the
-hold ECO, with the sign-off IR analysis run on it. It is not the final layout. The check read
-286,494 VDD rows and 276,870 VSS rows and took 18 s on one thread.
+Final layout
+============
+
+The check was run directly on the final database and the IR currents of the ``make signoff``
+run at b6bfbd5 (``build/flow/results/6_final.odb`` and ``build/signoff/zenith_sar/ir`` of that
+clean-checkout build). It took 19 s on one thread and printed (selected lines):
+
+.. code-block:: text
+
+   net   layer             segments  limit    ratio         mA       size  at (um)
+   VDD   Metal1              242787      1   0.1307     0.0575   0.440 um  (403.395, 582.120)-(405.600, 582.120)
+   VDD   Via1                  4843    0.4   0.0152     0.0427     7 cuts  (55.160, 786.240)
+   VDD   Via4                  9597    0.4   0.0152     0.0427     7 cuts  (55.160, 786.240)
+   VDD   TopVia1               5947    1.4   0.0102     0.0427     3 cuts  (55.160, 786.240)
+   VDD   TopMetal1 straps        43     15   0.0399     1.7955   3.000 um  (405.160, 18.680)-(405.160, 1538.680)
+   VSS   Metal1              232481      1   0.1330     0.0346   0.260 um  (333.230, 601.350)-(333.395, 601.020)
+   VSS   TopMetal1 straps        43     15   0.0418     1.8803   3.000 um  (380.160, 18.270)-(380.160, 1538.680)
+   PASS em: worst ratio 0.1330 on VSS Metal1 at (333.230, 601.350)-(333.395, 601.020)
+
+.. list-table:: Worst ratio of current to limit on the final layout
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+     - VDD
+     - VSS
+     - Per um2 of cut (not used)
+   * - Metal1
+     - 1 mA/um
+     - 0.1307
+     - 0.1330
+     -
+   * - Via1 to Via4 (7 cuts)
+     - 0.4 mA/cut
+     - 0.0152
+     - 0.0125
+     - 0.422
+   * - Metal4
+     - 2 mA/um
+     - 0.0002
+     - 0.0002
+     -
+   * - Metal5
+     - 2 mA/um
+     - 0.0005
+     - 0.0002
+     -
+   * - TopVia1 (3 cuts)
+     - 1.4 mA/cut
+     - 0.0102
+     - 0.0083
+     - 0.058
+   * - TopMetal1 straps, one-end bound
+     - 15 mA/um
+     - 0.0399
+     - 0.0418
+     -
+
+The TopVia1 vias carry 46.14 mA on each net in all, which matches the 55.4 mW at 1.2 V of the
+IR analysis's report. The worst via stack (0.0427 mA) uses 0.015 of its limit and the worst
+strap bound 0.042, so no via stack or strap comes near its limit and the grid of
+``flow/scripts/pdn.tcl`` stays as it is. No floorplan or grid stage was rerun for this record.
+
+Route-stage layout
+==================
+
+The check was first run, before the strap bound and the cut-size test were added, on the routed
+database of the route stage before the hold ECO, with the sign-off IR analysis run on it. It read
+286,494 VDD rows and 276,870 VSS rows.
 
 .. code-block:: text
 
@@ -46,100 +174,53 @@ hold ECO, with the sign-off IR analysis run on it. It is not the final layout. T
    VSS   Metal1        229392      1   0.1661     0.0731   0.440 um  (1926.510, 563.220)-(1928.640, 563.220)
    PASS em: worst ratio 0.2947 on VDD Metal1 at (1900.510, 567.000)-(1900.555, 566.500)
 
-.. list-table:: Worst ratio of current to limit
-   :header-rows: 1
-
-   * - Layer
-     - Limit
-     - VDD rows
-     - VDD worst
-     - VSS rows
-     - VSS worst
-   * - Metal1
-     - 1 mA/um
-     - 239,852
-     - 0.2947
-     - 229,392
-     - 0.1661
-   * - Via1, Via2, Via3
-     - 0.4 mA/cut
-     - 4,843
-     - 0.0359
-     - 4,871
-     - 0.0288
-   * - Metal4
-     - 2 mA/um
-     - 4,304
-     - 0.0002
-     - 4,528
-     - 0.0002
-   * - Via4
-     - 0.4 mA/cut
-     - 9,597
-     - 0.0359
-     - 9,755
-     - 0.0288
-   * - Metal5
-     - 2 mA/um
-     - 5,397
-     - 0.0005
-     - 5,698
-     - 0.0002
-   * - TopVia1
-     - 1.4 mA/cut
-     - 5,947
-     - 0.0239
-     - 5,999
-     - 0.0192
-   * - TopMetal1
-     - 15 mA/um
-     - 6,868
-     - 0.0000
-     - 6,885
-     - 0.0000
-
-The highest densities are on the row at y = 563.22 to 567.00 um near x = 1900 um, where three
+The highest densities were on the row at y = 563.22 to 567.00 um near x = 1900 um, where three
 clock trunk buffers (``sg13g2_buf_8``) draw about 55 uA each. The worst VDD segment is a pin
 finger of a fourth trunk buffer on that row. The solver chains the rail nodes through the pin of
 that cell, so in its model the 0.26 um finger carries the rail current of 0.0766 mA. The rail
-segment next to it carries the same current on 0.44 um, a ratio of 0.174. The worst VSS segment
-is on the rail itself, beside the same buffers. Every
-via stack from the rails to TopMetal1 carries the current of the rails that it feeds, and the
-worst stack (0.1005 mA) uses 0.036 of the limit of its seven-cut vias and 0.024 of its three
-TopVia1 cuts. Metal2 and Metal3 have no wire rows, because the grid crosses them only in via
-stacks.
-
-The solver holds the TopMetal1 straps, which are the block's supply pins, at the supply voltage,
-so they carry no current in this analysis (the largest row is 1.3e-14 A). Their current from the
-chip grid is therefore not checked here. An even share of the 45.9 mA of VDD (55.1 mW at 1.2 V
-in the analysis) among the 43 VDD straps is 1.07 mA a strap, 0.024 of the 45 mA that a 3 um
-strap may carry.
+segment next to it carries the same current on 0.44 um, a ratio of 0.174. The worst via stack
+(0.1005 mA) used 0.036 of the limit of its seven-cut vias and 0.024 of its three TopVia1 cuts.
+Metal2 and Metal3 have no wire rows, because the grid crosses them only in via stacks.
 
 Failing inputs
 ==============
 
-Each of these copies of the inputs was run once and failed with exit status 1, except the last.
+Each of these copies of the final layout's inputs was run with the present check and failed with
+exit status 1, except the last.
 
 .. list-table::
    :header-rows: 1
 
    * - Input
      - Lines printed
-   * - The VDD rail segment at (1900.035, 567.000)-(1900.510, 567.000) with its current
+   * - The Metal1 to Metal2 row of the VDD stack at (55.160, 786.240) with its current
+       multiplied by 100 (4.266 mA)
+     - ``VDD Via1: 1 of 4843 segments over the limit`` and ``FAIL em: 1 failed check,
+       worst ratio 1.5236 on VDD Via1 at (55.160, 786.240)``
+   * - The TopVia1 row of the same stack multiplied by 2,000 (85.3 mA)
+     - ``VDD TopVia1: 1 of 5947 segments over the limit``, ``VDD TopMetal1 straps: 1 of 43
+       segments over the limit`` (strap at x = 55.160 um, ratio 1.9319)
+   * - Cuts of the Metal1 to Metal2 via definition widened to 0.25 x 0.19 um in a copy of the
+       database
+     - ``VDD Via1: 4843 vias with a cut of a size that has no per-via limit, first 0.250 x 0.190
+       um Via1 cut at (2155.370, 914.760)`` (and the same for VSS)
+   * - Via1 limit raised from 0.4 to 0.5
+     - ``FAIL em: LEF limits above the process specification or not in it: Via1 0.5 against 0.4``
+   * - The VDD rail segment at (403.395, 582.120)-(405.600, 582.120) with its current
        multiplied by 1e4
-     - ``VDD Metal1: 1 of 239852 segments over the limit`` and ``FAIL em: 1 failed check,
-       worst ratio 1741.3636 on VDD Metal1``
+     - ``VDD Metal1: 1 of 242787 segments over the limit`` and ``FAIL em: 1 failed check,
+       worst ratio 1306.5909 on VDD Metal1``
    * - Metal1 limit lowered from 1 to 0.1 mA/um
-     - ``VDD Metal1: 43 of 239852 segments over the limit``,
-       ``VSS Metal1: 32 of 229392 segments over the limit`` and ``FAIL em: 2 failed checks,
-       worst ratio 2.9469``
+     - ``VDD Metal1: 6 of 242787 segments over the limit``,
+       ``VSS Metal1: 10 of 232481 segments over the limit`` and ``FAIL em: 2 failed checks,
+       worst ratio 1.3304``
    * - Via1 limit removed
      - ``VDD Via1: the technology LEF gives no DCCURRENTDENSITY`` (and the same for VSS)
    * - Metal2 limit written as a width table
      - ``unread DCCURRENTDENSITY form``
    * - The same rail segment moved 1 um off the rail
-     - ``VDD Metal1: 1 of 239852 segments on no shape or via``
-   * - One Metal1 to Metal2 via row moved 25 um away from its stack
+     - ``VDD Metal1: 1 of 242787 segments on no shape or via``
+   * - The Metal1 to Metal2 row at (55.160, 786.240) moved 25 um away from its stack
      - ``VDD Via1: 1 of 4843 segments on no shape or via``
    * - A current replaced by ``n/a``, a changed header, a file for a net that the layout does
        not have, an empty folder, a missing layout
@@ -150,33 +231,9 @@ Each of these copies of the inputs was run once and failed with exit status 1, e
 Not checked
 ===========
 
-The runs above called the script directly, not through ``make check-em``. The limits are used
-as the LEF gives them, one value a layer, with no dependence on width or temperature. AC limits
-(RMS and peak) on signal nets are not part of this check.
-
-Final layout
-============
-
-``make signoff`` at b6bfbd5 ran the check on the final database with that run's IR currents
-(242,787 VDD and 232,481 VSS Metal1 segments among the rest):
-
-.. code-block:: text
-
-   VDD   Metal1        242787      1   0.1307     0.0575   0.440 um  (403.395, 582.120)-(405.600, 582.120)
-   VDD   Via1            4843    0.4   0.0152     0.0427     7 cuts  (55.160, 786.240)
-   VDD   TopVia1         5947    1.4   0.0102     0.0427     3 cuts  (55.160, 786.240)
-   VSS   Metal1        232481      1   0.1330     0.0346   0.260 um  (333.230, 601.350)-(333.395, 601.020)
-   PASS em: worst ratio 0.1330 on VSS Metal1 at (333.230, 601.350)-(333.395, 601.020)
-
-The TopMetal1 straps read no current, because the IR analysis feeds each supply over its 43
-TopMetal1 pins as ideal sources.
-
-Reading of the cut-layer limits
-===============================
-
-The kit's technology LEF gives one value per cut layer (0.4 on Via1 to Via4, 1.4 on TopVia1).
-The check reads it as mA per cut, as the LEF's comments and the platform's documentation of
-these values do. Read as mA per square um of cut area, the reading that the LEF standard gives
-for cut layers, the 0.19 um cuts of Via1 to Via4 would stand at about 0.99 of their limit on
-this layout. That reading has not been settled against the kit's own documentation, which was
-not read here, so the via figures are listed as an open question.
+The runs above called the script directly, not through ``make check-em``. The limits are the
+kit's 105 C values with no derating to the 125 C sign-off corner, and the narrow-line allowance
+of the specification is not used. The strap bound covers only the load of the block's own grid,
+not current that the chip's grid might pass through the straps. The currents are those of the
+sign-off IR analysis alone, and no other power figure or corner was analysed. AC limits (RMS and
+peak) on signal nets are not part of this check.

@@ -12,6 +12,14 @@ BUCKET_UM = 5.0
 # The solver moves the nodes of a via onto grid nodes up to half of its 10 um node pitch away, so a via row
 # is matched to a via within that distance of the via outline.
 VIA_REACH_UM = 5.0
+# DC limits of the SG13G2 Process Specification Rev. 1.2 (section 2.15, at 105 C for 11 years), in mA per um
+# of width on metal layers and mA per via on cut layers. A via there is one cut of the single size that the
+# SG13G2 Layout Rules Rev. 0.4 allow on its layer (Cnt.a, V1.a, Vn.a, TV1.a, TV2.a), so a cut of any other
+# size fails.
+KIT_LIMITS = {"Metal1": 1.0, "Metal2": 2.0, "Metal3": 2.0, "Metal4": 2.0, "Metal5": 2.0, "TopMetal1": 15.0,
+              "TopMetal2": 16.0, "Cont": 0.3, "Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4,
+              "TopVia2": 10.0}
+CUT_UM = {"Cont": 0.16, "Via1": 0.19, "Via2": 0.19, "Via3": 0.19, "Via4": 0.19, "TopVia1": 0.42, "TopVia2": 0.9}
 NAMED_BLOCKS = ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE")
 PLAIN_BLOCKS = ("UNITS", "PROPERTYDEFINITIONS", "SPACING", "BEGINEXT")
 
@@ -85,9 +93,10 @@ def box_rect(box):
     return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
-def collect_net(net, bucket):
+def collect_net(net, bucket, dbu):
     shapes = {}
     vias = {}
+    stripes = {}
 
     def add_shape(layer, rect):
         shapes.setdefault(layer, ShapeIndex(bucket)).add(rect, rect)
@@ -96,20 +105,26 @@ def collect_net(net, bucket):
         for box in wire.getWires():
             if not box.isVia():
                 add_shape(box.getTechLayer().getName(), box_rect(box))
+                stripes.setdefault(box.getTechLayer().getName(), []).append(box_rect(box))
                 continue
             via = box.getTechVia() or box.getBlockVia()
             if box.getBlockVia() and box.getBlockVia().isViaRotated():
                 raise ValueError(f"rotated via {via.getName()} on {net.getName()} is not read")
             x, y = box.getViaXY()
             cuts = 0
+            odd_cut = None
             for part in via.getBoxes():
                 layer = part.getTechLayer()
                 rect = (part.xMin() + x, part.yMin() + y, part.xMax() + x, part.yMax() + y)
                 if layer.getType() == "CUT":
                     cuts += 1
+                    size = round(CUT_UM.get(layer.getName(), 0) * dbu)
+                    if (part.getDX(), part.getDY()) != (size, size) and odd_cut is None:
+                        odd_cut = f"{part.getDX() / dbu:.3f} x {part.getDY() / dbu:.3f} um {layer.getName()} cut"
                 else:
                     add_shape(layer.getName(), rect)
-            record = {"x": x, "y": y, "rect": box_rect(box), "cuts": cuts, "current": 0.0, "rows": 0}
+            record = {"x": x, "y": y, "rect": box_rect(box), "cuts": cuts, "odd_cut": odd_cut,
+                      "top": via.getTopLayer().getName(), "current": 0.0, "rows": 0}
             vias.setdefault(via.getBottomLayer().getName(), ShapeIndex(bucket)).add(record["rect"], record)
 
     # the grid ends on the cells' Metal1 rails and on the SRAMs' own Metal4 supply pins
@@ -119,12 +134,15 @@ def collect_net(net, bucket):
         for layer, rect in iterm.getGeometries():
             add_shape(layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
 
+    pin_layers = set()
     for port in net.getBTerms():
         for pin in port.getBPins():
             for box in pin.getBoxes():
                 if box.getTechLayer() is not None:
                     add_shape(box.getTechLayer().getName(), box_rect(box))
-    return shapes, vias
+                    pin_layers.add(box.getTechLayer().getName())
+    straps = {layer: stripes.get(layer, []) for layer in pin_layers}
+    return shapes, vias, straps
 
 
 def carried_width(index, x0, y0, x1, y1):
@@ -182,6 +200,7 @@ class LayerResult:
         self.worst = None
         self.over = 0
         self.lost = []
+        self.odd_cuts = []
 
     def add(self, ratio, milliamps, size, where):
         self.segments += 1
@@ -201,7 +220,7 @@ def check_net(name, rows, block, tech, limits, dbu):
     net = block.findNet(name)
     if net is None:
         raise ValueError(f"{name} is not a net of the layout")
-    shapes, vias = collect_net(net, round(BUCKET_UM * dbu))
+    shapes, vias, straps = collect_net(net, round(BUCKET_UM * dbu), dbu)
     reach = round(VIA_REACH_UM * dbu)
     results = {}
 
@@ -242,12 +261,24 @@ def check_net(name, rows, block, tech, limits, dbu):
         via["rows"] += 1
 
     # a via that the solver split into several rows carries their sum on all of its cuts
+    loads = {layer: [0.0] * len(rects) for layer, rects in straps.items()}
     for bottom, index in vias.items():
         cut = tech.findLayer(bottom).getUpperLayer().getName()
         for via in {id(via): via for items in index.buckets.values() for via in items}.values():
             if via["rows"] == 0:
                 continue
+            if via["top"] in straps:
+                rects = straps[via["top"]]
+                found = [number for number, (xlo, ylo, xhi, yhi) in enumerate(rects)
+                         if xlo <= via["x"] <= xhi and ylo <= via["y"] <= yhi]
+                if found:
+                    loads[via["top"]][found[0]] += via["current"]
+                else:
+                    results.setdefault(f"{via['top']} straps", LayerResult()).lost.append(
+                        span(dbu, via["x"], via["y"], via["x"], via["y"]))
             result = results.setdefault(cut, LayerResult())
+            if via["odd_cut"]:
+                result.odd_cuts.append(f"{via['odd_cut']} at {span(dbu, via['x'], via['y'], via['x'], via['y'])}")
             if via["cuts"] == 0:
                 result.segments += via["rows"]
                 result.lost.append(span(dbu, via["x"], via["y"], via["x"], via["y"]))
@@ -259,26 +290,46 @@ def check_net(name, rows, block, tech, limits, dbu):
             else:
                 result.segments += via["rows"]
 
+    # The solver holds the block pins at the supply, so the straps that carry them read no current. Each
+    # strap is judged instead on the sum of the vias below it, as if it were fed from one end.
+    for layer, rects in straps.items():
+        result = results.setdefault(f"{layer} straps", LayerResult())
+        for rect, milliamps in zip(rects, loads[layer]):
+            width = min(rect[2] - rect[0], rect[3] - rect[1])
+            if layer not in limits:
+                result.segments += 1
+                continue
+            along_x = rect[2] - rect[0] > rect[3] - rect[1]
+            middle = (rect[1] + rect[3]) // 2 if along_x else (rect[0] + rect[2]) // 2
+            ends = (rect[0], middle, rect[2], middle) if along_x else (middle, rect[1], middle, rect[3])
+            result.add(milliamps / (limits[layer] * width / dbu), milliamps, f"{width / dbu:.3f} um",
+                       span(dbu, *ends))
+
     failures = 0
     order = {layer.getName(): number for number, layer in enumerate(tech.getLayers())}
-    for layer in sorted(results, key=lambda layer: order.get(layer, -1)):
-        result = results[layer]
+    for key in sorted(results, key=lambda key: (order.get(key.split()[0], -1), key)):
+        result = results[key]
+        layer = key.split()[0]
         limit = f"{limits[layer]:g}" if layer in limits else "none"
         if result.worst is None:
-            print(f"{name:5} {layer:10} {result.segments:9d} {limit:>6}")
+            print(f"{name:5} {key:16} {result.segments:9d} {limit:>6}")
         else:
             ratio, milliamps, size, where = result.worst
-            print(f"{name:5} {layer:10} {result.segments:9d} {limit:>6} {ratio:8.4f} {milliamps:10.4f} {size:>10}"
+            print(f"{name:5} {key:16} {result.segments:9d} {limit:>6} {ratio:8.4f} {milliamps:10.4f} {size:>10}"
                   f"  {where}")
         if layer not in limits:
-            print(f"{name} {layer}: the technology LEF gives no DCCURRENTDENSITY")
+            print(f"{name} {key}: the technology LEF gives no DCCURRENTDENSITY")
             failures += 1
         if result.over:
-            print(f"{name} {layer}: {result.over} of {result.segments} segments over the limit")
+            print(f"{name} {key}: {result.over} of {result.segments} segments over the limit")
             failures += 1
         if result.lost:
-            print(f"{name} {layer}: {len(result.lost)} of {result.segments} segments on no shape or via,"
+            print(f"{name} {key}: {len(result.lost)} of {result.segments} segments on no shape or via,"
                   f" first at {result.lost[0]}")
+            failures += 1
+        if result.odd_cuts:
+            print(f"{name} {key}: {len(result.odd_cuts)} vias with a cut of a size that has no per-via limit,"
+                  f" first {result.odd_cuts[0]}")
             failures += 1
     return failures, results
 
@@ -291,6 +342,12 @@ def main():
     limits = read_limits(lef_path)
     if not limits:
         print(f"FAIL em: no DCCURRENTDENSITY in {lef_path}")
+        return 1
+    # the LEF may be stricter than the kit, never looser
+    above = [f"{layer} {limits[layer]:g} against {KIT_LIMITS.get(layer, 'none')}" for layer in limits
+             if limits[layer] > KIT_LIMITS.get(layer, 0.0)]
+    if above:
+        print(f"FAIL em: LEF limits above the process specification or not in it: {', '.join(above)}")
         return 1
     paths = sorted(glob.glob(os.path.join(folder, "*.current.csv")))
     if not paths:
@@ -307,7 +364,7 @@ def main():
     dbu = block.getDbUnitsPerMicron()
 
     # limit in mA per um of width or per cut, ratio of current to that limit
-    print(f"{'net':5} {'layer':10} {'segments':>9} {'limit':>6} {'ratio':>8} {'mA':>10} {'size':>10}"
+    print(f"{'net':5} {'layer':16} {'segments':>9} {'limit':>6} {'ratio':>8} {'mA':>10} {'size':>10}"
           f"  at (um)")
     failures = 0
     worst = None
@@ -320,9 +377,9 @@ def main():
             continue
         net_failures, results = check_net(name, rows, block, tech, limits, dbu)
         failures += net_failures
-        for layer, result in results.items():
+        for key, result in results.items():
             if result.worst and (worst is None or result.worst[0] > worst[0]):
-                worst = (result.worst[0], name, layer, result.worst[3])
+                worst = (result.worst[0], name, key, result.worst[3])
 
     if worst is None:
         summary = "no segment matched"
