@@ -2,95 +2,118 @@
 Zenith-SAR resets and clock stop
 =================================
 
-Zenith-SAR has five clock domains, each with its own active-low reset port. A reset is asserted
-asynchronously and released through a two-flop synchronizer clocked in its own domain, so the
-reset ports need no timing relation to any clock. Every reset may be asserted at any time,
-alone or with others, and released in any order. The core and fabric clocks must run
-whenever their resets are to be released. The utopia_rx, utopia_tx and netref clocks may stop
-at any phase and restart, and the block handles that by itself.
+Zenith-SAR has five clock domains (core, fabric, utopia_rx, utopia_tx and netref), each with its
+own active-low reset port. A reset is asserted asynchronously at the pin and released through a
+two-flop synchronizer in its own domain, so the ports have no timing relation to any clock. They
+may be asserted alone or together, at any time, and released in any order, but a domain leaves
+reset only while its clock runs. The core's release passes one further register in each of its
+four floorplan regions, so every core flop is released at the third rising edge of ``clk_core``
+after ``rst_core_n`` rises and is first clocked at the fourth. No port accepts a transfer while
+the logic behind it is in reset, and the output values in reset are listed in *Zenith-SAR
+interface*, section *Ports*.
 
-Reset ports
-===========
+Reset of one domain
+===================
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 15 15 30 40
 
    * - Port
      - Minimum length
-     - A reset of this domain alone
+     - Clears
+     - Leaves, and what the other domains see
    * - ``rst_core_n``
      - 8 core cycles (66.7 ns)
-     - Resets all core logic, and through the clock-stop holds the utopia_rx, utopia_tx and
-       netref logic as well. Both cell FIFOs restart empty, and queued packets and cells are
-       lost. The hardware sweep then clears the CID map and the channel contexts, which takes
-       at most 256 core cycles (2.1 us). AHB transfers get ERROR until the core is out of
-       reset, ``voice_tx_ready`` stays 0 until the sweep has ended, and the UTOPIA ports
-       start once their clocks have been seen running.
+     - All core logic. The clock-stop holds reset to asserted, so the utopia_rx and utopia_tx
+       logic is reset too and both cell FIFOs restart empty.
+     - The fabric and netref domains and the toggle flops. Packets in the rings, pool and
+       assembly buffers are lost. AHB transfers get ERROR until the fabric side sees the
+       release. A sweep then clears the CID map and contexts in 256 core cycles, with
+       ``voice_tx_ready`` at 0, and the UTOPIA ports and the netref tick restart once their
+       clocks have been seen.
    * - ``rst_fabric_n``
      - 3 fabric cycles (37.5 ns)
-     - Resets the AHB-Lite slave. A register access in progress is carried out once or not
-       at all. The core keeps its state. The master must not start a transfer in the first 4
-       fabric cycles after the release.
+     - The AHB-Lite slave, the fabric side of the register handshake and ``ahb_irq``
+     - Every core register, counter and table. An interrupted write is carried out once or not
+       at all, and an interrupted read is lost.
    * - ``rst_utopia_rx_n``
-     - 3 cycles (60 ns)
-     - Stops the receive port and flushes the rx cell FIFO. At most the FIFO's contents and
-       the cell being received are lost.
+     - 3 utopia_rx cycles (60 ns)
+     - The receive port and the write side of the rx FIFO. The core flushes the read side.
+     - Cells in the FIFO, on the port and in the parser are lost, and the flush is counted once
+       in ``rx_cells_flushed``. A reset between cells, with the FIFO empty and the parser idle,
+       loses nothing.
    * - ``rst_utopia_tx_n``
-     - 3 cycles (60 ns)
-     - Stops the transmit port and flushes the tx cell FIFO. Packets not yet packed into the
-       FIFO are kept and sent afterwards.
+     - 3 utopia_tx cycles (60 ns)
+     - The transmit port and the read side of the tx FIFO. The core flushes the write side.
+     - At most the 8 committed cells are lost. The pool, the assembly buffers and the cell in
+       the staging buffer are kept and sent afterwards.
    * - ``rst_netref_n``
      - 3 netref cycles (366 ns)
-     - Stops the netref toggle. Even a reset of the minimum length outlasts the 64-cycle
-       threshold, so playout goes on from the core clock divider, as for a netref clock
-       stop.
+     - The netref toggle flop and its reset synchronizer
+     - Everything else. The core holds netref, as for a clock stop, and playout goes on.
 
-While the logic behind a port is in reset the port accepts no transfer. The UTOPIA ports drive
-their enables at 1 and their addresses at 5'h1F, ``voice_tx_ready`` and ``voice_rx_valid`` are
-0 while the core is in reset, and AHB-Lite answers ERROR while the core is in reset.
+A reset clears the flops of its own domain at the pin, so a minimum length is set by the
+crossings that carry the reset into other domains. The core reset must reach the fabric side,
+which sees it through a two-flop synchronizer within 3 fabric cycles (37.5 ns) and answers ERROR
+from then on, and 8 core cycles cover that. The fabric reset drops the handshake request at
+once. The core sees the fall through its synchronizer and drops its acknowledge within 3 core
+cycles (25 ns), so the acknowledge is low before the AHB slave leaves reset and is never taken
+for the answer to a new request. The slave leaves reset 2 to 3 fabric cycles after the pin
+rises, and the master must start no transfer in the first 4. The UTOPIA and netref resets reach
+core only through flops that they clear at the pin (the flush flags and the monitor's copies of
+the port resets), so their 3 cycles are a margin and not the time of a crossing. The flush flag
+then holds until the domain's release has crossed back through a core synchronizer, by which
+time the core's copies of the FIFO pointers are 0. Each minimum is tested at that length, alone,
+together and in each cycle of a transfer between clocks (``test=reset_lengths``).
 
 Clock stop
 ==========
 
-The core watches the utopia_rx, utopia_tx and netref clocks through a toggle flop in each
-domain. When a clock has shown no edge for 16 core cycles (133 ns, utopia clocks) or 64 core
-cycles (533 ns, netref), the core holds that domain in reset. When the clock has run again for
-16 core cycles the hold is released, and the domain leaves reset through its own synchronizer.
-No other domain is reset.
+Each of utopia_rx, utopia_tx and netref runs a toggle flop that the core samples through a
+synchronizer. The toggle flop is reset only by its own port reset, never by the hold, so it runs
+again as soon as its clock returns. When the core has seen no toggle for the threshold below, it
+asserts the domain's hold. The hold resets the UTOPIA domain logic asynchronously and flushes
+the core side of its FIFO, and for netref it moves the playout tick to the core divider. Once
+the toggle has been seen for 16 core cycles (133 ns) the hold is released, and the domain leaves
+reset through its own synchronizer. A UTOPIA domain's flush ends when that release has crossed
+back into core. No other domain is reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 20 36 30
 
-   * - Clock stopped
-     - Effect
+   * - Clock
+     - Held after
+     - While held
+     - After the restart
    * - utopia_rx
-     - The rx cell FIFO is flushed. Cells in it and the cell being received are lost, and
-       ``rx_cells_flushed`` counts the flush. A stop between cells with an empty FIFO loses
-       nothing.
+     - 16 core cycles (133 ns) without a toggle
+     - Port in reset and rx FIFO flushed, with the cells lost as for a port reset
+     - VCCs that lost a partial packet get an abort and resume at their next OSF without an
+       error
    * - utopia_tx
-     - The tx cell FIFO is flushed, and cells wait in the block until the clock returns. At
-       most the 8 cells already in the FIFO are lost.
+     - 16 core cycles (133 ns)
+     - Port in reset, tx FIFO flushed and read as full, so closed cells wait in the block
+     - The staging buffer's cell is written again from word 0
    * - netref
-     - The playout tick runs from the core clock divider (TICK_DIVIDER). Playout continues.
+     - 64 core cycles (533 ns)
+     - Tick from TICK_DIVIDER, which starts a full period when the hold asserts
+     - Tick from TICK_PRESCALE, which starts a full period at the release
 
-STATUS bits 1 to 3 show each hold while it lasts, whatever its cause. Only a clock stop, a
-hold that the monitor asserts while the domain's port reset is released, counts in
-``utopia_rx_stops``, ``utopia_tx_stops`` or ``netref_stops`` and sets IRQ_STATUS bits 0 to 2.
-A port reset that lasts longer than the stop threshold also holds its domain, because its
-toggle stops, but neither such a hold nor the holds that follow a core reset are counted or
-flagged.
+STATUS bits 1 to 3 show each hold while it lasts. A hold that the monitor asserts while the port
+reset is released, after the clock has been seen since that reset, is a clock stop. It is
+counted once in ``utopia_rx_stops``, ``utopia_tx_stops`` or ``netref_stops`` and sets IRQ_STATUS
+bit 0, 1 or 2. A port reset silences its toggle for the reset and 2 to 3 cycles of its clock
+after it, so a netref reset always brings a hold and a UTOPIA reset of the minimum length or
+longer can. Such a hold, and the holds with which a core reset starts every monitor, only
+lengthen the domain's reset and are neither counted nor flagged.
 
 Scan shift
 ==========
 
-In shift mode ``scan_mode`` is 1 and every reset port must be held at 1. ``scan_mode`` forces
-every synchronized reset and every clock-stop hold inactive, so shifting never resets a flop.
-
-Timing
-======
-
-Every reset port is constrained as an asynchronous input. Recovery and removal are checked at
-every reset pin inside the block, at the slow and fast corners. The core reset is released by
-one register in each floorplan region, in the same cycle everywhere.
+During shift the chip must hold ``scan_mode`` and ``scan_en`` at 1 and every reset port at 1,
+and drive every clock at 25 MHz (40 ns). ``scan_mode`` forces every synchronized reset and every
+hold inactive, at the output of each core region register because those registers are in the
+chains themselves. The reset ports must still be held at 1, because each one clears its own
+synchronizers, the flush flags and the monitor's copies at the pin, ahead of the force.
