@@ -8,8 +8,10 @@ cycle, as the RTL builds it with a context read whose data is registered two cyc
 grant. ``make model`` runs ``protocol/run_models.sh``, which translates each model with rumur,
 compiles it with ``cc -O2 -mcx16`` into ``build/model/``, runs it with four threads for at most
 300 s and fails on an error, a violated liveness property or a run that does not finish. The
-script runs the context pipeline twice, once as the delivered build has it (``VCC_COUNT`` = 2)
-and once with a third VCC. The models are not part of CI.
+script runs the context pipeline three times: as the delivered build has it (``VCC_COUNT`` = 2),
+with a third VCC, and with a third VCC under the slot rule of the RTL as frozen. The last run must
+end in an error trace. The script reports it as XFAIL, and fails when that run finds no error or
+does not finish. The models are not part of CI.
 
 
 Slot and buffer ownership
@@ -149,7 +151,9 @@ an unlock decision, is not yet written. At an expiry it queues a full slot for r
 the claim on the slot, which reaches the in-flight table one cycle later. A later completion to the
 channel copies its lock state into the queued write, and a lock completion or a table write drops
 it. The reader holds a released slot for at least three cycles (the pop and the reads of slot words
-5 and 0) and frees it at any later time.
+5 and 0) and frees it at any later time. A header cannot claim a released slot while the reader
+holds it or while the write of the release is still queued (rule 1). Clearing
+``HOLD_UNTIL_WRITTEN`` drops the second condition, as in the RTL as frozen.
 
 A header at P5 can also belong to another channel. Its packet then takes the port only at its
 completion. With ``THIRD_VCC`` set, a third VCC carries packets of other channels only, as with a
@@ -248,6 +252,8 @@ The model leaves out the following.
   tick can come as soon as the scheduler is free.
 * Four slots and eight sequence numbers, with which a run does not finish in 300 s (see the
   results below).
+* The drain property in the runs with a third VCC, because its proof at that size takes far
+  longer than 300 s. The run with two VCCs checks it.
 
 
 Results
@@ -266,41 +272,41 @@ The figures come from runs on the 15-core build host with four threads for each 
    * - ``slot_ownership``
      - 1,095,584
      - 11,487,608
-     - 28
+     - 27
      - no error
    * - ``context_pipeline``, delivered build
-     - 927,822
-     - 5,494,436
-     - 125
+     - 866,360
+     - 5,114,467
+     - 114
      - no error
    * - ``context_pipeline``, ``THIRD_VCC``
-     - 2,340,816
-     - 12,749,200
-     - 75
-     - header decision differs from the sequential model
-   * - ``context_pipeline``, ``THIRD_VCC`` and ``HOLD_UNTIL_WRITTEN``
      - 4,067,737
      - 26,096,936
-     - 150
+     - 141
      - no error
+   * - ``context_pipeline``, ``THIRD_VCC``, ``HOLD_UNTIL_WRITTEN`` cleared (as frozen)
+     - 2,550,699
+     - 13,966,742
+     - 77
+     - header decision differs from the sequential model (expected)
    * - ``context_pipeline``, ``REPLACE``
-     - 3,487
-     - 11,527
+     - 3,709
+     - 10,219
      - below 1
      - the macro differs from the sequential context with no write pending
    * - ``context_pipeline``, delivered build, ``SLOTS`` = 3
-     - 3,486,319
-     - 23,961,800
-     - 162
+     - 3,266,003
+     - 22,313,794
+     - 142
      - no error
 
-The first three rows are the runs of ``protocol/run_models.sh``. A failing run stops at a point that
-depends on the order of its four threads, and a second run of the third row stopped after 2,810,395
-states in 93 s. The others were run by setting the
-named constants in a copy of the model, and for the two that passed the drain property was removed,
-because its proof at that size takes far longer than 300 s. A run with four slots, a window of four
-and eight sequence numbers, without the drain property and the ring write invariant, had explored
-5.7 million states when it was stopped at 300 s.
+The first four rows come from one run of ``make model`` with ``HOLD_UNTIL_WRITTEN`` set by
+default, and the rows with a third VCC leave out the drain property. A failing run stops at a
+point that depends on the order of its four threads, and earlier runs of the fourth row stopped
+after 2,340,816 and 2,810,395 states. The last two rows were run by setting the named constants in
+a copy of the model, and the ``SLOTS`` = 3 run without the drain property. A run of the model as
+frozen with four slots, a window of four and eight sequence numbers, without the drain property
+and the ring write invariant, had explored 5.7 million states when it was stopped at 300 s.
 
 Eighteen mutations were run, each removing one mechanism from a copy of a final model. In the
 context pipeline they removed, one at a time, the forwarding of the completion, of the queued write,
@@ -349,11 +355,26 @@ this long. With two VCCs the model finds no such run, in both the two-slot and t
 runs, because each VCC has one packet open at a time and a last payload leaves a free cycle behind
 it.
 
-The run with ``HOLD_UNTIL_WRITTEN`` set treats a release that is still in the write queue as
-queued for release, so the slot cannot be claimed until the write has been made. With this
-correction the model passes with a third VCC. In the RTL the writer's test of a queued slot
-(``slot_busy``) must then also match the scheduler's writes that wait in the context write queue with
-a slot byte, besides the release queue and the reader.
+The RTL now holds rule 1. ``channel_context`` compares each write in its queue that releases a
+slot with the channel and slot of the header at P5 (``header_channel``, ``header_slot``), and
+registers the match for each of its two entries. At P6 a match counts only while its entry is still
+queued. The result (``header_write_queued``) joins the release queue and the reader in the
+writer's ``slot_busy``, which adds one AND and one OR after registers to the slot decision. A write
+that enters the queue in the cycle of the compare is left out, because the scheduler's staged
+release already covers the decision in the cycle after its own. A header whose slot has a queued
+release is therefore discarded as slot not empty, and the slot can be claimed from the cycle after
+the write is granted. In the trace above both headers of sequence s+4 are now discarded, nothing is
+sent for s+4, and the late write clears a slot that is already empty. An assertion in
+``channel_context`` checks that no completion fills a slot whose release write is still queued,
+except a lock completion, which drops the queued write.
+
+``HOLD_UNTIL_WRITTEN`` is set by default, and the model passes with a third VCC. The same run with
+it cleared must still end in this counterexample.
+
+Rule 1 also decides with two VCCs. A copy of the model that stops at a header whose slot is held by
+the queued write alone reached one with two VCCs after 493,612 states, when the reader's last read
+had been issued while the write waited behind two lookups and a completion. The RTL as frozen
+accepted such a header without harm, and it is now discarded.
 
 
 Header without an abort
@@ -422,7 +443,8 @@ The models needed the following rules. Rules 1 to 3 are not stated in the specif
 4 to 6 settle what it leaves open.
 
 #. A released slot may be claimed again only after the scheduler's context write of the release
-   has been made. The RTL does not hold this rule (see the counterexample above).
+   has been made. The RTL as frozen did not hold this rule (see the counterexample above), and the
+   RTL holds it now.
 #. A tick that finds the slot of the new playout sequence still held by the reader sends nothing
    for that sequence number.
 #. A packet whose claim is cancelled still writes its payload into its old slot. This is safe
@@ -457,8 +479,10 @@ the other.
      - the tick that releases s falls while headers and aborts of three VCCs keep the context port
        busy for seven cycles, and a packet of sequence s+4 is decided four cycles after the release
        with its last payload right behind it
-     - the packet of sequence s+4 is played at its tick (as built it is never played, and a second
-       header of s+4 is accepted into the full slot)
+     - both headers of sequence s+4 are discarded as slot not empty and counted in
+       ``rx_packets_dropped``, nothing is sent for s+4, and no slot is held twice (as frozen the
+       first is counted in ``rx_packets`` but never played, and the second is accepted into the
+       full slot)
      - rule 1
    * - one_vcc_per_channel
      - channel locked, VCCs 0 and 1 mapped to it

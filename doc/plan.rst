@@ -538,7 +538,8 @@ one per cycle and in order. Cycle P0 is the cycle in which the parser hands the 
      - Context read
    * - P5
      - Context read data registered. Payload octets are packed into the VCC's 64-bit ring
-       word, and a header's slot is looked up in the release queue and the reader.
+       word, and a header's slot is looked up in the release queue, the reader and the
+       context's write queue.
    * - P6
      - Slot decision for a header, from the context read data with forwarding. Ring write of
        the header's CID (slot word 5), of a completed payload word, or of the last word, is
@@ -602,10 +603,11 @@ release after a lock therefore comes one period after the lock packet's completi
 
 The release queue holds 8 entries (channel, slot, LI and UUI). The reader takes one entry at a
 time and reads slot word 5 first, for the CID, then words 0 up to the last word that holds
-payload. The slot is free again once its last ring read has been issued, and it can be claimed
-from the next cycle. A read is issued only when its word has a place in the output queue of 7
-entries, which holds the descriptor and the six 64-bit words of the longest packet, and the word
-arrives 3 cycles after the grant. A packet starts on ``voice_rx`` only when all of it is held,
+payload. The slot is free again once its last ring read has been issued and the scheduler's
+write of the release has been granted the context port, and it can be claimed from the next
+cycle. A read is issued only when its word has a place in the output queue of 7 entries, which
+holds the descriptor and the six 64-bit words of the longest packet, and the word arrives 3
+cycles after the grant. A packet starts on ``voice_rx`` only when all of it is held,
 so ``voice_rx_valid`` stays 1 from the descriptor to the last word. Packets leave in release
 order, and within one tick in channel order. When the DSP cluster holds ``voice_rx_ready`` low
 the release queue fills, and the scan waits for space in it.
@@ -667,12 +669,14 @@ Slot and buffer ownership
 
 A ring slot is owned by one party at a time. It is empty, then owned by the writer from the
 header's decision (P6) until its completion, then full, then owned by the reader from the moment
-the scheduler queues it until its last ring read has been issued, and then empty again. A claim
-that a tick cancels, or that an abort or a table write ends, completes into no slot and leaves
-the slot empty. Each header's slot is looked up in the release queue and in the reader at P5,
-and the answer is registered for the decision at P6. A release pushed in the cycle of the lookup
-is included. A pool buffer is likewise free, then written by ``voice_tx_port``, then queued on
-its VCC, then read by the packer and freed. It is linked on its VCC's queue in the cycle of its
+the scheduler queues it until its last ring read has been issued and its release write has been
+granted the context port, and then empty again. A claim that a tick cancels, or that an abort or
+a table write ends, completes into no slot and leaves the slot empty. Each header's slot is
+looked up at P5 in the release queue, in the reader and in the context's write queue, and the
+answer is registered for the decision at P6. A release pushed in the cycle of the lookup is
+included, and a match in the write queue counts only while its entry is still queued at P6. A
+pool buffer is likewise free, then written by ``voice_tx_port``, then queued on its VCC, then
+read by the packer and freed. It is linked on its VCC's queue in the cycle of its
 last write, and the packer reads only buffers that are queued, so a read never meets a write on
 one buffer. Assertions in the RTL check that no slot and no buffer is ever held twice. They are
 active in every simulation. The ownership protocols are also modelled and checked in *Zenith-SAR
@@ -997,6 +1001,16 @@ The RTL (``rtl/`` and ``design.json``'s sources) is frozen at commit 138ea68. Fr
 an RTL change needs a reason from a report, a review finding or a failing test, and is named with
 it in the commit. The design as frozen passes the bench, coverage and mutant checks in CI; the
 open items at the freeze are listed in the README and in ``signoff/pending``.
+
+One change was made after the freeze, for a counterexample of the context pipeline model
+(*Zenith-SAR protocol models*, "Counterexample on the design as built"). With a third VCC the
+scheduler's release write of a slot could still wait in the context write queue after the reader
+had freed the slot, and then clear the full bit of a newer packet that had claimed it. A slot
+whose release write is queued now counts as queued for release, so the writer discards a header
+for it. The match is registered at P5 from the write queue of ``channel_context`` and reaches the
+slot decision as ``header_write_queued``. This holds at every ``VCC_COUNT``. With two VCCs it
+also discards a header that is decided between the reader's last read and the grant of the
+write, which the frozen RTL accepted without harm.
 
 Floorplan
 =========

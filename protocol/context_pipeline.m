@@ -13,9 +13,9 @@ const
   THIRD_VCC: false;
   -- a header may reach P5 while its VCC still has an open packet, without an abort before it
   REPLACE: false;
-  -- a release still in the scheduler's write queue keeps its slot from being claimed, which is a
-  -- correction and not the RTL as built
-  HOLD_UNTIL_WRITTEN: false;
+  -- a release still in the scheduler's write queue keeps its slot from being claimed, as the RTL
+  -- does since the fix of rule 1 (false gives the design as frozen)
+  HOLD_UNTIL_WRITTEN: true;
 
 type
   vcc_t: scalarset(VCCS);
@@ -289,7 +289,7 @@ begin
   return st.valid & (st.kind = HEADER | st.kind = THIRD_HEADER);
 end;
 
--- the reader, and with the correction a queued write, holds a released slot
+-- the reader and the queued write both hold a released slot
 function released(s: slot_t): boolean;
 begin
   return reader[s] | HOLD_UNTIL_WRITTEN & queue.valid & queue.release & queue.slot = s;

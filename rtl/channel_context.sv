@@ -31,6 +31,10 @@ module channel_context (
   input  logic [63:0] scheduler_write_data,
   output logic [1:0]  scheduler_write_used,
 
+  input  logic [5:0]  header_channel,
+  input  logic [1:0]  header_slot,
+  output logic        header_write_queued,
+
   output logic        view_valid,
   output logic [1:0]  view_source,
   output logic [5:0]  view_channel,
@@ -107,6 +111,7 @@ module channel_context (
   logic             queue_load;
   logic             completion_relock_hit;
   logic [1:0]       queue_hit;
+  logic [1:0]       release_match;
   logic [63:0]      table_context;
 
   // sweep of the 64 contexts after reset, one write per cycle from the first cycle
@@ -352,6 +357,25 @@ module channel_context (
 
   assign scheduler_write_used = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]};
 
+  // queued release on the header's slot
+  // A released slot is not claimed again until its write is granted, or the late write would clear the
+  // full bit of a newer packet. An entry loaded now is left out, because the scheduler's staged release
+  // covers the next decision, and the registered match counts only while its entry is still queued.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_match <= 2'd0;
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        release_match[entry] <= queue_release[entry]
+                              & (queue_channel[entry] == header_channel)
+                              & (queue_data[entry][37:36] == header_slot)
+                              & ~(queue_load & (entry == int'(queue_select)));
+      end
+    end
+  end
+
+  assign header_write_queued = |(release_match & queue_valid);
+
   // table access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -381,6 +405,11 @@ module channel_context (
       assert (!(queue_load && !queue_free));
       assert (!(scheduler_write && !queue_load));
       assert (!(sweep_next && (completion_valid || lookup_read || scheduler_read || scheduler_write)));
+      for (int entry = 0; entry < 2; entry++) begin
+        assert (!(completion_valid && !completion_override && queue_valid[entry] && queue_release[entry]
+                  && completion_channel == queue_channel[entry] && completion_bytes[{1'b0, queue_data[entry][37:36]}]
+                  && completion_data[{1'b0, queue_data[entry][37:36], 3'd7}]));
+      end
       assert ((32'(completion_go) + 32'(lookup_go) + 32'(queue_go) + 32'(scheduler_read_go) + 32'(table_read_go) + 32'(table_write_go)) <= 32'd1);
     end
   end

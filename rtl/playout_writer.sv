@@ -43,6 +43,7 @@ module playout_writer #(
   output logic [5:0]      header_channel,
   output logic [1:0]      header_slot,
   input  logic            header_queued,
+  input  logic            header_write_queued,
 
   input  logic [7:0]      release_valid,
   input  logic [7:0][5:0] release_channel,
@@ -519,7 +520,7 @@ module playout_writer #(
   assign playout_now = under_relock ? newest_playout : view_data[39:36];
   // a relock completing now is written in this cycle and so is already in the view
   assign full_now = ~(under_relock & ~newest_written) & view_data[8*slot + 7];
-  assign slot_busy = header_queued;
+  assign slot_busy = header_queued | header_write_queued;
   assign distance = sequence_number - playout_now;
   assign in_window = (distance != 4'd0) & (distance <= 4'd4);
   assign threshold = (cfg_lock_threshold == 4'd0) ? 4'd1 : cfg_lock_threshold;

@@ -255,6 +255,7 @@ module zenith_sar #(
   logic [5:0]       header_channel;
   logic [1:0]       header_slot;
   logic             header_queued;
+  logic             header_write_queued;
   logic [2:0]       ring_write_reserve;
   logic [2:0]       ring_write_enable;
   logic [2:0][8:0]  ring_write_address;
@@ -328,6 +329,9 @@ module zenith_sar #(
     .scheduler_write_release (scheduler_write_release),
     .scheduler_write_data    (scheduler_write_data),
     .scheduler_write_used    (scheduler_write_used),
+    .header_channel          (header_channel),
+    .header_slot             (header_slot),
+    .header_write_queued     (header_write_queued),
     .view_valid              (view_valid),
     .view_source             (view_source),
     .view_channel            (view_channel),
@@ -378,6 +382,7 @@ module zenith_sar #(
     .header_channel      (header_channel),
     .header_slot         (header_slot),
     .header_queued       (header_queued),
+    .header_write_queued (header_write_queued),
     .release_valid       (release_valid),
     .release_channel     (release_channel),
     .release_slot        (release_slot),
