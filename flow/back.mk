@@ -58,7 +58,7 @@ BACK_ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_2_route_slow.spe
   $(FLOW_STAGE) $(BACK_DIR)/scripts/eco.tcl
 BACK_FINISH_INPUTS = $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/finish.tcl
 BACK_VIEW_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef \
-  $(FLOW_STAGE) $(BACK_DIR)/scripts/views.tcl
+  $(FLOW_STAGE) $(BACK_DIR)/scripts/views.tcl $(BACK_DIR)/scripts/sdc_views.tcl
 
 .PHONY: cts grt route eco finish views check-clocks check-topmetal2 clean-back
 
@@ -70,7 +70,7 @@ finish: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/re
 views: $(BACK_VIEWS)/zenith_sar_slow.lib $(BACK_VIEWS)/zenith_sar_fast.lib $(BACK_VIEWS)/zenith_sar.lef \
   $(BACK_VIEWS)/zenith_sar.gds $(BACK_VIEWS)/zenith_sar.v \
   $(BACK_VIEWS)/zenith_sar_slow.spef $(BACK_VIEWS)/zenith_sar_fast.spef \
-  $(BACK_VIEWS)/zenith_sar_func.sdc $(BACK_VIEWS)/zenith_sar_shift.sdc $(BACK_VIEWS)/zenith_sar_common.sdc
+  $(BACK_VIEWS)/zenith_sar_func.sdc $(BACK_VIEWS)/zenith_sar_shift.sdc
 
 $(FLOW_STAMPS)/cts.sha: $(BACK_CTS_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_CTS_INPUTS),$(BACK_CTS_SETTINGS))
@@ -125,6 +125,14 @@ $(BACK_VIEWS)/zenith_sar_slow.lib $(BACK_VIEWS)/zenith_sar_fast.lib &: $(FLOW_ST
 	$(call RUN_STAGE,views,6_views_slow) VIEW_CORNER=slow
 	$(call RUN_STAGE,views,6_views_fast) VIEW_CORNER=fast
 
+# The slow session of each mode leaves its register latencies, and the fast session then writes the
+# view with reference pins that suit both corners.
+$(BACK_VIEWS)/zenith_sar_func.sdc $(BACK_VIEWS)/zenith_sar_shift.sdc &: $(FLOW_STAMPS)/views.sha
+	$(call RUN_STAGE,sdc_views,6_sdc_func_slow) VIEW_MODE=func VIEW_CORNER=slow
+	$(call RUN_STAGE,sdc_views,6_sdc_func_fast) VIEW_MODE=func VIEW_CORNER=fast
+	$(call RUN_STAGE,sdc_views,6_sdc_shift_slow) VIEW_MODE=shift VIEW_CORNER=slow
+	$(call RUN_STAGE,sdc_views,6_sdc_shift_fast) VIEW_MODE=shift VIEW_CORNER=fast
+
 $(BACK_VIEWS)/zenith_sar.gds: $(FLOW_RESULTS)/6_final.gds
 	@mkdir -p $(BACK_VIEWS)
 	cp $< $@
@@ -132,9 +140,6 @@ $(BACK_VIEWS)/zenith_sar.v: $(FLOW_RESULTS)/6_final.v
 	@mkdir -p $(BACK_VIEWS)
 	cp $< $@
 $(BACK_VIEWS)/zenith_sar_%.spef: $(FLOW_RESULTS)/6_final_%.spef
-	@mkdir -p $(BACK_VIEWS)
-	cp $< $@
-$(BACK_VIEWS)/zenith_sar_%.sdc: $(FLOW_DIR)/constraints/zenith_sar_%.sdc
 	@mkdir -p $(BACK_VIEWS)
 	cp $< $@
 
@@ -148,3 +153,19 @@ clean-back:
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_STAMPS)/cts.sha \
 	  $(FLOW_STAMPS)/grt.sha $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/extract.sha $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/finish.sha $(FLOW_STAMPS)/views.sha
 	rm -rf $(BACK_VIEWS)
+
+# stage pictures
+# OpenROAD's Python has no klayout module, so the shapes of each database pass through a text file.
+BACK_STAGE_PICTURES = $(foreach stage,3_place 4_cts 5_route,$(FLOW_BUILD)/reports/$(stage).png)
+BACK_PICTURE_SCRIPTS = $(BACK_DIR)/scripts/stage_shapes.py $(BACK_DIR)/scripts/stage_picture.py
+
+.PHONY: pictures
+
+pictures: $(BACK_STAGE_PICTURES) $(FLOW_BUILD)/reports/6_final.png
+
+$(FLOW_BUILD)/reports/5_route.png: BACK_PICTURE_FLAGS = --grid
+$(BACK_STAGE_PICTURES): $(FLOW_BUILD)/reports/%.png: $(FLOW_RESULTS)/%.odb $(BACK_PICTURE_SCRIPTS)
+	@mkdir -p $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports
+	openroad -python -no_splash -exit -threads 1 $(BACK_DIR)/scripts/stage_shapes.py $(BACK_PICTURE_FLAGS) \
+	  $< $(FLOW_BUILD)/objects/$*_shapes.txt
+	$(BACK_PYTHON) $(BACK_DIR)/scripts/stage_picture.py $(FLOW_BUILD)/objects/$*_shapes.txt $@
