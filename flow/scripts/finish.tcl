@@ -43,8 +43,10 @@ close $stream
 # The kit's extraction rules have one nominal corner. The slow view takes the capacitance 12% above it and
 # the fast view 12% below, as sign-off's maximum and minimum RC corners do.
 define_process_corner -ext_model_index 0 nominal
+# The layout is extracted once: a second extraction kept the first adjustment, and the fast corner came
+# out at 0.786 of nominal in place of 0.88.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach {corner factor} {slow 1.12 fast 0.88} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   write_spef $results/6_final_$corner.spef
   read_spef -corner $corner $results/6_final_$corner.spef
