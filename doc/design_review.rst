@@ -52,8 +52,8 @@ flow check that covers it.
        read slots 0 to 2 again. On transmit the Gray jump from 0101 to 0000 is captured as a
        false count and 10 cells are sent again.
      - high
-     - The core reset asserts the holds, which reset the utopia_rx, utopia_tx and netref
-       logic, so both sides of each FIFO restart empty.
+     - The core reset asserts the holds, which reset the utopia_rx and utopia_tx logic, so
+       both sides of each FIFO restart empty. The netref hold moves the tick to the core divider.
      - ``test=resets``, core reset alone in mid-traffic in both directions with duplicate
        checks
    * - R6

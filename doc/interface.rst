@@ -775,10 +775,12 @@ order is stated to be free.
    * - AHB table command during the hardware sweep
      - The transfer waits until the sweep ends and is then carried out.
    * - Writer and reader on one ring slot
-     - They never own a slot at the same time. In a locked channel a packet whose slot is
-       full, queued for release or being read is discarded as slot not empty. In an unlocked
-       channel a packet whose slot is queued for release or being read is discarded, and the
-       channel stays unlocked.
+     - They never own a slot at the same time. A slot counts as queued for release from the
+       scheduler's decision until both its last ring read has been issued and its release write
+       has been granted the context port. In a locked channel a packet whose slot is full, queued
+       for release or being read is discarded as slot not empty. In an unlocked channel a packet
+       whose slot is queued for release or being read is discarded, and the channel stays
+       unlocked.
    * - Tick while the writer owns the next slot
      - The claim is cancelled and the playout sequence advances. The packet is completed into
        no slot and counted late. Its remaining words are still written into the slot, which

@@ -848,7 +848,7 @@ Port budgets
    * - Every port in ``shift``
      - 40.0
      - 12.0
-     - clock pin
+     - mean register clock arrival
      - 26.8 after 1.2 uncertainty
 
 The UTOPIA budgets are counted from the clock pin, so the insertion delay of the utopia clock
@@ -1099,10 +1099,10 @@ Metal3.
 Power grid
 ----------
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails in the standard cell rows,
-Metal5 straps and TopMetal1 straps, and the TopMetal1 straps are the block's supply pins.
-Nothing is drawn on TopMetal2. Over each macro the Metal5 straps are drawn as a grid of their
-own, so that straps of both supplies cross the macro's Metal4 supply stripes, including the
+Signals route on Metal1 to Metal5. The grid has Metal1 rails in the standard cell rows and
+TopMetal1 straps, joined by via stacks, and the TopMetal1 straps are the block's supply pins.
+Nothing is drawn on TopMetal2. Metal5 straps are drawn only over the macros, as a grid of their
+own for each, so that straps of both supplies cross the macro's Metal4 supply stripes, including the
 VDDARRAY! band (18.9 um tall on the 64x64 macro). VDD! and VDDARRAY! connect to VDD and VSS!
 to VSS. The static IR drop must stay within 3% on each rail.
 
