@@ -23,6 +23,7 @@ bench:
 # The bench may not override a parameter of the design, so each count builds a copy of rtl/ whose top
 # has that default. The build and run options are those of the sign-off bench.
 BENCH_VCC_OUT := build/bench-vcc
+BENCH_VCC_RTL := rtl
 BENCH_VCC_COUNTS := 3 4
 BENCH_VCC_SEEDS := 1 2
 BENCH_VCC_JOBS := 4
@@ -41,7 +42,7 @@ bench-vcc:
 	  for test in resets reset_lengths; do echo "+test=$$test +verilator+rand+reset+2 +verilator+seed+$$seed"; done; \
 	done >> $$out/runs; \
 	for vcc in $(BENCH_VCC_COUNTS); do \
-	  dir=$$out/vcc$$vcc; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  dir=$$out/vcc$$vcc; mkdir -p $$dir; cp -r $(BENCH_VCC_RTL) $$dir/rtl; \
 	  sed -i "s/^  parameter int VCC_COUNT = 2$$/  parameter int VCC_COUNT = $$vcc/" $$dir/rtl/zenith_sar.sv; \
 	  if ! grep -q "^  parameter int VCC_COUNT = $$vcc$$" $$dir/rtl/zenith_sar.sv; then \
 	    echo "FAIL VCC_COUNT=$$vcc: no default VCC_COUNT of 2 in rtl/zenith_sar.sv" | tee -a $$out/results; continue; \
@@ -92,7 +93,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := checks check-final-floorplan check-clocks check-topmetal2 check-scan check-em
 
-signoff: finish views pictures
+signoff: finish views pictures congestion
 	@mkdir -p build/signoff; \
 	failed=""; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee build/signoff/zenith_sar.log; \

@@ -169,3 +169,14 @@ $(BACK_STAGE_PICTURES): $(FLOW_BUILD)/reports/%.png: $(FLOW_RESULTS)/%.odb $(BAC
 	openroad -python -no_splash -exit -threads 1 $(BACK_DIR)/scripts/stage_shapes.py $(BACK_PICTURE_FLAGS) \
 	  $< $(FLOW_BUILD)/objects/$*_shapes.txt
 	$(BACK_PYTHON) $(BACK_DIR)/scripts/stage_picture.py $(FLOW_BUILD)/objects/$*_shapes.txt $@
+
+# congestion excerpt of the macro rows
+# The stage's database keeps the router's gcell grid, so the excerpt is read from 5_1_grt.odb without a new route.
+.PHONY: congestion
+
+congestion: $(FLOW_BUILD)/reports/5_1_congestion_excerpt.txt
+
+$(FLOW_BUILD)/reports/5_1_congestion_excerpt.txt: $(FLOW_RESULTS)/5_1_grt.odb $(BACK_DIR)/scripts/congestion_excerpt.tcl \
+  $(BACK_DIR)/scripts/congestion_excerpt.py
+	$(call RUN_STAGE,congestion_excerpt,5_1_congestion_excerpt) NUM_CORES=1
+	$(BACK_PYTHON) $(BACK_DIR)/scripts/congestion_excerpt.py $(FLOW_BUILD)/objects/5_1_congestion_gcells.txt $@
