@@ -101,12 +101,13 @@
       "+test=rx_errors",
       "+test=tx_packing",
       "+test=playout",
-      "+test=resets",
-      "+test=reset_lengths",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_lengths +verilator+rand+reset+2 +verilator+seed+4",
       "+test=clock_stop",
       "+test=workload",
       "+test=registers",
-      "+test=tick_scan"
+      "+test=tick_scan",
+      "+test=release_write_waits_for_port"
     ]
   },
   "spec": "doc/plan.rst",

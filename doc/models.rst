@@ -554,3 +554,55 @@ the other.
      - buffers stay queued, ``voice_tx_room`` falls when a VCC holds 16, no buffer is lost, and the
        cells after the restart carry every queued packet once and in order
      - transmit hold
+
+The bench holds release_write_waits_for_port as a run of its own, and tick_finds_slot_being_read
+and cancelled_packet_keeps_writing inside ``test=tick_scan``. The other nine cases of the table
+are not in the bench under their names: one_vcc_per_channel, tick_skips_lock_packet,
+completion_meets_tick, header_after_last_payload, header_after_abort, table_write_cancels_claim,
+table_write_waits_for_decision, pool_free_meets_allocate and tx_hold_fills_assembly.
+``test=playout`` sends sequences close to one_vcc_per_channel and table_write_cancels_claim, and
+``test=tick_scan`` a completion and a table write at the scan, but these have not been compared
+with the initial states and outcomes of the table.
+
+``test=release_write_waits_for_port`` locks channel 10 with a period of one tick, and a packet of
+sequence s fills slot k two ticks before the tick that releases it. Channel 9, with a period of 255
+ticks, is scanned just before it, so that its timer write takes the first entry of the context
+write queue and the release write of channel 10 the second. With CONTROL bit 0 at 0 a busy cell of
+VCC 0 (with three or more VCCs, one of VCC 2 before it) and the case cell of VCC 1 wait in the rx
+FIFO. A busy cell opens with an SN error, which aborts its VCC's open packet, carries shortest
+packets for a channel whose four slots stay full, so that each is decided and discarded with a
+context write, and ends with the header of the VCC's next open packet. The case cell opens with
+the first packet of s+4 (LI 0) and its duplicate (LI 1) right behind it. Each round sets CONTROL
+bit 0 back to 1 in another core cycle against the tick, until 48 cycles in a row have been
+reached. The bench keeps both packets of s+4 from its playout model and judges them from the
+ports. Each must be discarded, or accepted and played at the tick of s+4, at most one may be
+accepted, and ``rx_packets`` and ``rx_packets_dropped`` must agree. The case runs in the sign-off
+bench with two VCCs, and at 3 and 4 in ``make bench-vcc``.
+
+.. list-table:: Runs of release_write_waits_for_port
+   :header-rows: 1
+
+   * - RTL
+     - ``VCC_COUNT``
+     - Result
+   * - as frozen (7581423)
+     - 2, 3 and 4
+     - passes, 14 or 15 of 48 rounds play a packet of s+4
+   * - with the release write check (3272073)
+     - 2, 3 and 4
+     - passes
+   * - as frozen, in a private copy whose release writes wait at least 6 cycles
+     - 4
+     - fails at two offsets, where the first packet is counted in ``rx_packets`` and never played
+   * - with the release write check, in the same private copy
+     - 4
+     - passes
+
+The case therefore does not catch the fault in the RTL as frozen. A probe bound into a private
+build counted at most 4 consecutive cycles in which a completion or a lookup took the context port,
+in this run and in every other run at ``VCC_COUNT`` 4, and the release write of channel 10 waited
+at most 3 cycles for its grant. The fault needs that write to wait past the completion of a packet
+decided after the reader has freed the slot, about 6 cycles. The model's trace fills that window
+with two aborts issued one cycle apart, while the parser sends one abort at the start field of a
+cell, or one for each VCC at the end of a flush, with no event behind them. The model times events
+more freely than the parser, and no run of the bench has reached its counterexample.

@@ -1119,3 +1119,41 @@ clock pins in the channel between the two rows of 512x64 macros hang on a subtre
 fed from a buffer in the gap between the upper row's macros, because routes from branch points
 across the rows go around the macros. Reset and scan enable are buffered as trees at fanout 8,
 like the clocks.
+
+Verification
+============
+
+The self-checking testbench ``tb/zenith_sar_tb.sv`` drives every port and compares what the block
+sends and counts with the reference model in ``model/zenith_sar_model_pkg.sv``. Each run is
+chosen by ``+test=NAME``, and the sign-off bench runs the list in ``design.json``. The bench finds
+the number of VCCs from the VCC configuration registers that answer, so the same bench runs at
+every ``VCC_COUNT``.
+
+Every run starts with all resets asserted at time 0 and with ``scan_mode`` at 1, which falls at
+1 ns, before the first clock edge. From a random start a synchronizer output can begin at 0, and
+the region registers of the core reset would then see no falling edge and keep their random
+value until the first core clock, where the RTL assertions would see it. Leaving shift makes every
+synchronized reset fall once, so each acts at once, as the level-sensitive reset of the hardware
+does.
+
+.. list-table:: Start state of the bench runs
+   :header-rows: 1
+
+   * - Runs
+     - Start state
+   * - ``resets`` and ``reset_lengths`` in the sign-off bench
+     - random: every flop, memory and variable without an initial value (Verilator
+       ``+verilator+rand+reset+2``, seeds 3 and 4)
+   * - ``resets`` and ``reset_lengths`` in ``make bench-vcc``
+     - the same, and again from seeds 1 and 2
+   * - every other run of the bench and of ``make bench-vcc``
+     - all zeros, Verilator's default
+   * - every run in the sign-off gate-level simulation
+     - three random starts and all ones on each netlist, as the sign-off command sets them
+
+``make bench-vcc`` builds the RTL at ``VCC_COUNT`` 3 and 4 with the sign-off bench's Verilator
+options and runs every sign-off run, and the reset runs from further seeds, at each count with
+up to four jobs. It prints one PASS or FAIL line for each run and count, and fails unless every
+run passes. The sign-off design check rejects a parameter override in the bench, so the target
+builds a copy of ``rtl/`` whose top has the count as its default. ``BENCH_VCC_RTL`` names another
+RTL folder to test. The target is not part of CI or sign-off.

@@ -2,6 +2,104 @@
 Mutant survivors
 =================
 
+The latest mutant check is a run of the working tree at 675517927f4cb02768711ace2704a82e49681ca9
+plus uncommitted bench changes (the free list walk in ``test=tx_packing``,
+``test=release_write_waits_for_port``, random starts of the reset runs and the start in shift). It
+was run as
+
+.. code-block:: text
+
+   signoff run signoff/zenith_sar.toml --only lock,design,bench,mutants -j 4 --out build/h_bench/mutants
+
+and printed these lines.
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 114 s
+   PASS  mutants      2 of 2 items passed, 328 s
+           note: survivor 2 (all): rtl/playout_reader.sv:182: u_playout_reader.packets_kept[2] stuck at 0 in 'packets_kept - 3'd1', in the logic of u_playout_reader.packets_less (Yosys's $sub, pin A, bit 2 of 3)
+           note: survivor 29 (all): rtl/tx_buffer_pool.sv:171: 'append_free && free_count != 7'd0' stuck at 1 in 'append_free && free_count != 7'd0 && free_tail == 6'(i)', in the logic of u_tx_buffer_pool.link
+           note: survivor 94 (control): rtl/playout_writer.sv:478: 'entry_slot[i] == cancel_slot' stuck at 1, in the logic of u_playout_writer.cancel_hit
+           note: survivor 96 (control): rtl/channel_context.sv:334: 'queue_channel[entry] == next_address' stuck at 0 in 'next_write && next_override && queue_valid[entry] && queue_channel[entry] == next_address', in the logic of u_channel_context.queue_valid
+           note: survivor 97 (control): rtl/tx_buffer_pool.sv:189: u_tx_buffer_pool.do_link stuck at 1 in 'do_link && port_tail_valid', in the logic of u_tx_buffer_pool.next_octets
+   all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+.. list-table:: Mutant check before and after these bench changes
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Mutants caught, all and control
+     - 93.3% and 80%
+     - 93.3% and 85%
+   * - Survivors
+     - 2, 29, 94, 96, 97, 101
+     - 2, 29, 94, 96, 97
+   * - Simulation time of the bench check (s)
+     - 16.3
+     - 21.1
+
+Mutant 101 is now caught by ``test=tx_packing``. The free list walk sends 3000 shortest packets
+that alternate between two VCCs at their room. Each freed buffer is then followed in the free list
+by a buffer of the other VCC, while its link still points to the next buffer of its own queue, so
+a tail link that is not written sends the list into buffers that are still queued. Applied by hand
+to one buffer index at a time (0, 5, 17, 33, 40 and 63), with the RTL assertions off as in the
+mutant check, the inverted condition was caught from the ports at each of the six indices, and the
+bench without a mutant passes.
+
+The other survivors were applied by hand to a copy of the RTL in the build folder and run against
+every run of the sign-off bench, built with the sign-off bench's Verilator options. A copy at
+``VCC_COUNT`` 4 is the copy of the RTL with that default, as ``make bench-vcc`` builds it.
+
+.. list-table:: Hand-applied survivors
+   :header-rows: 1
+
+   * - Survivor
+     - Argument
+     - Tried
+     - Outcome
+   * - 2, reader packet count bit 2
+     - Every packet takes at least two of the seven entries of the output queue, so the count never
+       reaches the values at which the mutant differs.
+     - ``VCC_COUNT`` 4, all 11 runs
+     - survives
+   * - 29, append condition stuck at 1
+     - With two VCCs at most 32 buffers are in use and the free count is never 0. With four the
+       pool can empty, but the buffer whose link is then written is a queue's tail, and nothing
+       can be linked behind it before an append moves the free list's tail off it.
+     - ``VCC_COUNT`` 4, all 11 runs, which include a full pool in ``test=tx_packing``
+     - survives
+   * - 97, next-octets write enable stuck at 1
+     - An entry is read only after a link to its buffer, and that link writes the right value.
+     - ``VCC_COUNT`` 4, all 11 runs
+     - survives
+   * - 94, writer cancel hit
+     - The mutant differs only while two accepted entries of one channel are in the in-flight table
+       at a cancel. The completing entry is gone before the next header of any VCC can be decided
+       on the channel, because of the issue hold after a last payload.
+     - ``VCC_COUNT`` 2 and 4, all 11 runs
+     - survives
+   * - 96, context write-queue drop on entry 0
+     - A scheduler write must wait in entry 0 from its load to the completion of a relock of its
+       channel, which needs the context port busy for about five cycles in a row. The bench reaches
+       four (see below).
+     - ``VCC_COUNT`` 2 and 4, all 11 runs
+     - survives
+
+For mutant 96 and for ``test=release_write_waits_for_port`` a probe bound into a private build
+counted the cycles in a row in which a completion or a lookup took the context port. In all 11
+runs at ``VCC_COUNT`` 2 and at 4 the longest such stretch was four cycles. The longest came from
+``test=tick_scan``, the reset runs at 4 and ``test=release_write_waits_for_port``, whose cells of
+shortest packets from two or three VCCs are parsed back to back and each open with an SN error
+that aborts a straddling packet (*Zenith-SAR protocol models*, "Testbench cases"). More VCCs
+give more open packets, but the parser still issues the events of one cell at a time, and the
+runs at 4 reached no longer stretch than those at 2.
+
+Earlier runs
+============
+
 The mutant check of ``make ci`` at commit 3cd487f caught 90% of the 30 mutants drawn over all
 modules and 75% of the 20 in control logic (bars 85% and 70%). These eight survived, as the
 sign-off command printed them.
