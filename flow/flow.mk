@@ -23,7 +23,7 @@ SYNTH_SETTINGS = sed '/^\# floorplan/,$$d' $(FLOW_DIR)/config.mk
 
 FLOW_RTL := $(shell jq -r '.files[]' design.json 2>/dev/null)
 FLOW_SDC := $(wildcard $(FLOW_DIR)/constraints/*.sdc)
-FLOW_STAGE := $(FLOW_DIR)/config.mk $(FLOW_DIR)/scripts/stage.tcl $(FLOW_SDC)
+FLOW_STAGE := $(FLOW_DIR)/config.mk $(FLOW_DIR)/scripts/stage.tcl $(FLOW_DIR)/scripts/layer_rc.tcl $(FLOW_SDC)
 
 SYNTH_INPUTS = design.json $(FLOW_RTL) $(FLOW_DIR)/scripts/synth_cells.tcl
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAGE) $(FLOW_DIR)/scripts/floorplan.tcl

@@ -36,10 +36,12 @@ read_sdc $flow_dir/constraints/zenith_sar_func.sdc
 if {$parasitics eq "placement"} {
   puts "note: parasitics estimated from placement, not extracted"
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $flow_dir/scripts/layer_rc.tcl
   estimate_parasitics -placement
 } elseif {$parasitics eq "global"} {
   puts "note: parasitics estimated from a global route, not extracted"
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $flow_dir/scripts/layer_rc.tcl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-$::env(MAX_ROUTING_LAYER)
   global_route -allow_congestion
   estimate_parasitics -global_routing

@@ -8,6 +8,7 @@ read_db $results/3_place.odb
 read_libraries
 read_sdc $flow_dir/constraints/zenith_sar_$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $flow_dir/scripts/layer_rc.tcl
 estimate_parasitics -placement
 
 set report [open $reports/3_place_$mode.txt w]

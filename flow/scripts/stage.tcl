@@ -28,6 +28,7 @@ proc read_constraints {} {
   }
 
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::flow_dir/scripts/layer_rc.tcl
 }
 
 # every endpoint constrained, every input and output given a delay
