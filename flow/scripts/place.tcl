@@ -94,6 +94,91 @@ foreach macro [$block getInsts] {
   }
 }
 
+# write registers
+# A register whose loads are one ring bank's input pins, apart from its own enable feedback, goes in front
+# of those pins with the gates that feed only it. Left to the placer, the write data of the bank east of the
+# gap stood beside the writer, across the macro, and its nets broke the SRAM's input slew limit. The three
+# banks share the writer's sources, so one net a bit then leaves the channel in place of three. Other macros
+# are left out: their write registers have a source each, and pulled with the gates in front of them they
+# took more nets across the upper row (the pool) or crowded the band between the cell FIFOs.
+proc feed_cone {register} {
+  set cone {}
+  set frontier [list $register]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach input [$inst getITerms] {
+        set net [$input getNet]
+        if {[$input isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set gate [$driver getInst]
+        if {[$gate findITerm CLK] eq "NULL" && ![[$gate getMaster] isBlock]} {
+          lappend cone $gate
+          lappend next $gate
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cone
+}
+
+set write_pins {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![string match $::env(PLACE_WRITE_PULL_MACROS) [$macro getName]]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set register [[$net getFirstOutput] getInst]
+    if {[$register findITerm CLK] ne "NULL" && ![dict exists $moved $register]} {
+      dict lappend write_pins $register $iterm
+    }
+  }
+}
+
+set write_pulled 0
+dict for {register pins} $write_pins {
+  set macro [[lindex $pins 0] getInst]
+  set cone [feed_cone $register]
+  set own 1
+  foreach load [[[lindex $pins 0] getNet] getITerms] {
+    set inst [$load getInst]
+    if {$inst ne $register && $inst ne $macro && [lsearch -exact $cone $inst] < 0} {
+      set own 0
+    }
+  }
+  if {!$own} {
+    continue
+  }
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "MX"} {
+    set pin_y [expr {[$box yMax] + $halo}]
+  } else {
+    set pin_y [expr {[$box yMin] - $halo - $row_height}]
+  }
+  set sum_x 0
+  foreach pin $pins {
+    incr sum_x [lindex [$pin getAvgXY] 1]
+  }
+  set pin_x [expr {$sum_x / [llength $pins]}]
+  foreach pull [concat [list $register] $cone] {
+    pull_to_pin $pull $pin_x $pin_y
+    dict set moved $pull 1
+    incr pulled
+  }
+  incr write_pulled
+}
+puts "macro-pin write registers pulled: $write_pulled"
+
 # A cell that drives only pulled cells, such as a wrapper's read enable, its inverter or the tie cell on a
 # register's reset pin, follows them to their centre. Two passes reach a register behind an inverter.
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -128,6 +213,40 @@ for {set pass 0} {$pass < 2} {incr pass} {
         dict set moved $driver 1
         incr pulled
       }
+    }
+  }
+}
+# A gate fed only by pulled cells, apart from select lines that fan out to 16 or more, follows them to
+# their centre, so that the bank select of the ring's read data stays in the channel and one net a bit
+# leaves it. Once the write registers joined the channel, legalisation pushed those gates across the upper
+# row and the three banks' read data overflowed the gap.
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $moved $inst] || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set sources 0
+    set sum_x 0
+    set sum_y 0
+    foreach input [$inst getITerms] {
+      set net [$input getNet]
+      if {[$input isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [dict exists $moved [$driver getInst]]} {
+        lassign [[$driver getInst] getLocation] x y
+        incr sources
+        incr sum_x $x
+        incr sum_y $y
+      } elseif {[llength [$net getITerms]] < 17} {
+        set sources -1000
+      }
+    }
+    if {$sources > 0} {
+      $inst setLocation [expr {$sum_x / $sources}] [expr {$sum_y / $sources}]
+      dict set moved $inst 1
+      incr pulled
     }
   }
 }
