@@ -696,6 +696,10 @@ foreach {interface pattern} $interfaces {
   }
   puts [format "port registers of %s: %d on their own tree from %s and %d apart, at %.3f ns against %.3f ns" \
     $interface [llength $branch] $net [llength $apart] [mean_arrival [concat $branch $apart]] $mean]
+
+  # The next queries must see the new subtree. A stale list had left the AHB registers out of the fabric
+  # mean, so the registers on the fabric root stayed 0.6 ns ahead of them.
+  array unset ::tree
 }
 
 # SRAM clock pins
@@ -758,15 +762,15 @@ foreach root {clk_core clk_fabric clk_utopia_rx clk_utopia_tx} {
   puts [format "leaves of %s: %d hung again against %.3f ns" $root $moved $target]
 }
 
-# The small trees hang some registers straight on the root net, beside their port subtree, and those
-# arrived up to 0.59 ns ahead of the fabric registers on it. A register of these clocks more than twice the
-# leaf window away from their mean is balanced on its own.
+# The small trees hang some registers straight on the root net, beside their port subtree, which is
+# deeper. Extracted, the fabric's came 0.6 ns ahead of its AHB registers. A register of these clocks more
+# than the leaf window away from their mean is balanced on its own.
 foreach root {clk_fabric clk_utopia_rx clk_utopia_tx} {
   set registers [register_clock_pins $root]
   set target [mean_arrival $registers]
   set moved 0
   foreach iterm $registers {
-    if {abs([late_arrival $iterm] - $target) > 2 * $::env(BACK_LEAF_WINDOW)} {
+    if {abs([late_arrival $iterm] - $target) > $::env(BACK_LEAF_WINDOW)} {
       $iterm disconnect
       refresh_timing
       balance $iterm $root $target 0.0 [list late_arrival $iterm]
