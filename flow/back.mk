@@ -23,6 +23,9 @@ export BACK_SINK_REACH = 150
 # timing repair, after the tree and on global routes
 export BACK_SETUP_MARGIN = 0.3
 export BACK_HOLD_MARGIN = 0.05
+# The ECO routes every net of a macro pin again after its hold repair, and an SRAM data input
+# repaired to +0.05 ns came out at -0.009 ns once routed again.
+export BACK_ECO_HOLD_MARGIN = 0.08
 export BACK_REPAIR_PASSES = 50
 export BACK_SLEW_MARGIN = 40
 export BACK_CAP_MARGIN = 40
@@ -81,7 +84,7 @@ $(FLOW_STAMPS)/route.sha: $(BACK_ROUTE_INPUTS) flow-stamp-force
 $(FLOW_STAMPS)/extract.sha: $(BACK_EXTRACT_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_EXTRACT_INPUTS),)
 $(FLOW_STAMPS)/eco.sha: $(BACK_ECO_INPUTS) flow-stamp-force
-	$(call back_stamp,$(BACK_ECO_INPUTS),$(BACK_ROUTE_SETTINGS))
+	$(call back_stamp,$(BACK_ECO_INPUTS),$(BACK_ROUTE_SETTINGS) BACK_ECO_HOLD_MARGIN=$(BACK_ECO_HOLD_MARGIN))
 $(FLOW_STAMPS)/finish.sha: $(BACK_FINISH_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_FINISH_INPUTS),)
 $(FLOW_STAMPS)/views.sha: $(BACK_VIEW_INPUTS) flow-stamp-force

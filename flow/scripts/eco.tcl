@@ -45,7 +45,7 @@ global_route -start_incremental
 # placement cannot be mixed with the extracted values (EST-0104). Slew and capacitance are therefore
 # repaired at global route, with wide margins, and this stage adds only hold buffers, which drive short
 # nets beside their loads, and resizes cells for setup.
-repair_timing -hold -hold_margin $::env(BACK_HOLD_MARGIN) -max_buffer_percent 20
+repair_timing -hold -hold_margin $::env(BACK_ECO_HOLD_MARGIN) -max_buffer_percent 20
 set ::flow_scan_en_free 0
 read_sdc $::flow_dir/constraints/zenith_sar_func.sdc
 # Setup is mended by sizing and pin swaps alone: rebuffering reads the trees of the global routes, which a
