@@ -1012,6 +1012,31 @@ slot decision as ``header_write_queued``. This holds at every ``VCC_COUNT``. Wit
 also discards a header that is decided between the reader's last read and the grant of the
 write, which the frozen RTL accepted without harm.
 
+Released configuration
+----------------------
+
+Release 1.0 is built as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - ``VCC_COUNT``
+     - 2 (the RTL also builds and passes the bench at 3 and 4, ``make bench-vcc``)
+   * - Outline
+     - The L of the die polygon (0, 0), (2181.12, 0), (2181.12, 933.66), (1526.88, 933.66),
+       (1526.88, 1557.36), (0, 1557.36) um, bounding box 2,181.12 x 1,557.36 um
+   * - Clocks
+     - core 8.333 ns, fabric 12.5 ns, utopia_rx and utopia_tx 20.0 ns, netref 122.07 ns, all
+       asynchronous to each other
+   * - Modes
+     - ``func``, and ``shift`` with every clock at 40 ns, ``scan_mode`` and ``scan_en`` at 1 and
+       every reset port at 1
+   * - Scan
+     - 12 chains: 0 to 7 core, 8 fabric, 9 utopia_rx, 10 utopia_tx, 11 netref
+
 Floorplan
 =========
 

@@ -293,3 +293,175 @@ closed both checks, and the change is not in the flow. What the next round needs
 extracted parasitics that also estimates the nets it creates: buffers along the long nets from
 the channel's read registers (or those registers drawn nearer their loads at placement), and a
 second extraction and hold pass after them.
+
+Closure of slew, capacitance and fabric skew
+============================================
+
+Cause of the slew and capacitance misses
+----------------------------------------
+
+The long nets of the run at b6bfbd5 were routed round the west end of the upper macro row. The
+global route already did so (the guides of ``_20125_``, from a writer mux north of the row to two
+gates in the channel, reach x = 14 um), and ``make congestion`` on that run's global route shows
+why:
+
+.. code-block:: text
+
+   region (x, y in um)                       layer    tracks  capacity  demand  usage
+   upper gap 1226-1376, 352-543              Metal2     8190      2432    2307    95%
+                                             Metal4     8190      5807    5622    97%
+   west of upper row 20-442, 352-543         Metal2    22620      6612    5843    88%
+                                             Metal4    22620     16160   14712    91%
+
+No vertical track crosses a macro, so the gap between the upper macros is the channel's way
+north, and it was full. The detours were long Metal5 runs, and the estimates took Metal5 at the
+platform's 0.086 fF/um. A fit of every net of 100 um or more of that layout against sign-off's
+own slow-corner extraction (``flow/scripts/fit_layer_rc.py``, 9,000 nets) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Platform C (fF/um)
+     - Fitted C (fF/um)
+     - Platform R (ohm/um)
+     - Fitted R (ohm/um)
+   * - Metal2
+     - 0.169
+     - 0.170
+     - 2.54
+     - 0.436
+   * - Metal3
+     - 0.183
+     - 0.185
+     - 1.54
+     - 0.440
+   * - Metal4
+     - 0.166
+     - 0.185
+     - 0.63
+     - 0.436
+   * - Metal5
+     - 0.086
+     - 0.208
+     - 0.68
+     - 0.440
+
+with 20 ohm a via. So the detoured nets came out at twice their global-route capacitance after
+routing, while the median net agreed. Two further causes sat in the placement: the write
+registers of ring bank 2 stood beside the writer, north of the row (``ring_write_data[146]`` at
+y = 771 um, with its hold and repair buffers), so 64 of the slew misses' nets crossed the row to
+their SRAM pins; and the three banks' write registers each took their own copy of the writer's
+sources.
+
+Fixes
+-----
+
+* ``layer_rc.tcl`` (the fit's output) follows the platform's ``setRC.tcl`` wherever the flow
+  estimates, so the global-route repair sees the extracted capacitance (commit 71d2fb4).
+* The placement stage puts every ring bank's write registers at its pins, with the gates that feed
+  only them, so the banks share one source net a bit across the row, and lets the bank select of
+  the read data follow the read registers (37bd65a).
+* The fast-corner SPEF of the ECO and final stages was at 0.786 of nominal: a second
+  ``extract_parasitics`` kept the first ``adjust_rc`` (761fdf8).
+
+Trials that did not stay
+------------------------
+
+Each was judged at global route (``[ERROR GRT-0116]`` ends the stage on overflow). A quick global
+route with 5 congestion iterations of each placement, before the tree, gave these overflows
+(the run of b6bfbd5's placement: 1,594 with that setting, none after the stage's 30 iterations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Quick route overflow
+     - Stage's global route
+   * - Write registers pulled at every macro, FIFOs included
+     - not run
+     - overflow, stopped after 20 minutes of iterations; the FIFO write registers crowded the band
+       between the FIFOs
+   * - Write registers at the four 512x64 macros, bank select following its inputs
+     - 736
+     - not run
+   * - Write registers at the ring banks only
+     - 330
+     - none (this flow)
+   * - Same, gap between the upper macros 250 um
+     - 174
+     - 287 overflows after 30 iterations: the narrower passage west of the row filled
+   * - Write registers at all four 512x64 macros, gap 250 um
+     - not run
+     - 1,087 overflows: the pool's pulled registers took two nets each across the row
+   * - Same as this flow, gap 200 um
+     - not run
+     - 10 overflows after 31 iterations, stopped
+
+A global-route region adjustment that kept the gap's Metal2 and Metal3 tracks was dropped: the
+router's resource table then showed ten times the Metal2 capacity of the whole die, which could
+not be right.
+
+Fabric tree
+-----------
+
+The list of tree nets was cached before the port subtrees were built, so the fabric mean left the
+81 AHB registers out (0.690 ns against 1.078 ns), and the nine registers on the root were never
+balanced. The list is now rebuilt after each subtree, and registers more than the leaf window from
+their clock's mean are balanced on their own (11be726). The tree stage then hung six fabric
+leaves again against 0.960 ns.
+
+Result on the working build
+---------------------------
+
+The working build of 11be726 (all stages from synthesis, 8 threads) went through global route
+with no overflow after 16 extra iterations. The congestion excerpt of that route:
+
+.. code-block:: text
+
+   upper gap 1227-1377, 352-543              Metal2     8190      2406    2072    86%
+                                             Metal4     8190      5781    4995    86%
+   west of upper row 20-442, 352-543         Metal2    22620      6612    4882    74%
+                                             Metal4    22620     16160   10310    64%
+                                             Metal5    25868     20476    3209    16%
+
+The command's timing checks on its final layout (``--only slack,electrical,clocks,parasitics,corners``):
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 21 items passed
+         fail pending/slew/*: nothing fails under the pending row zenith_sar:electrical:slew/*: remove the row
+         fail pending/capacitance/*: nothing fails under the pending row zenith_sar:electrical:capacitance/*: remove the row
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/fast_1p32V_m40C: -0.009098 ns (at least 0), u_tx_buffer_pool.sram_data[50]$_DFF_P_/Q to u_tx_buffer_pool.u_tx_pool.u_macro/A_DIN[50]; 1 of 14431 endpoints miss
+   PASS  clocks       34 of 34 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b6bfbd5
+     - 11be726 (working build)
+   * - Slew, slow corner
+     - 10 pins over, worst 0.780 ns (limit 0.595)
+     - none over, worst 0.495 ns (limit 0.595)
+   * - Capacitance, slow corner
+     - 12 pins over, worst 695 fF (limit 600)
+     - none over, worst 276 fF (limit 300)
+   * - Setup, func slow
+     - +0.065 ns
+     - +0.039 ns
+   * - Hold, func fast
+     - +0.042 ns
+     - -0.009 ns (one SRAM data input of the pool)
+   * - Fabric skew (``make check-clocks``)
+     - 0.604 ns
+     - 0.068 ns
+   * - Core skew / insertion
+     - 0.545 / 2.352 ns
+     - 0.453 / 2.271 ns
+
+The hold miss is on a net of a macro pin. The ECO routes every such net again after its hold
+repair (the router cannot read back its own wires to those pins), and this one, repaired to the
+0.05 ns margin, came back 59 ps faster. The ECO now has a hold margin of its own, 0.08 ns
+(1c938a6).

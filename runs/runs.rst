@@ -170,3 +170,33 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - not run
      - not recorded
      - not recorded
+   * - Write registers at every macro, calibrated estimates, fabric tree fix (:doc:`back_end`)
+     - b6bfbd5 netlist with the flow of 71d2fb4 to 11be726 in trial
+     - global route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - overflow, not converging
+     - not run
+     - not recorded
+     - not recorded
+   * - Gap between the upper macros 250 um (:doc:`back_end`)
+     - 3272073 RTL, trial floorplan
+     - global route, failed
+     - not timed
+     - not timed
+     - not timed
+     - 287
+     - not run
+     - not recorded
+     - not recorded
+   * - Working build (:doc:`back_end`)
+     - 11be726
+     - GDS, timing checks
+     - +0.039 (sign-off)
+     - +22.616 (sign-off)
+     - -0.009 (sign-off, fast), 1 endpoint
+     - 0
+     - not run
+     - not recorded
+     - 813,746 at global route (flow)
