@@ -465,3 +465,29 @@ The hold miss is on a net of a macro pin. The ECO routes every such net again af
 repair (the router cannot read back its own wires to those pins), and this one, repaired to the
 0.05 ns margin, came back 59 ps faster. The ECO now has a hold margin of its own, 0.08 ns
 (1c938a6).
+
+make signoff from a clean clone of 1c938a6
+==========================================
+
+A clean clone of 1c938a6 beside the lock ran ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=12`` in 94 minutes. Its layout was the working build's to the bit (the same setup and
+hold figures), and the command gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 181 s
+   PASS  slack        36 of 36 items passed, 182 s
+   PASS  clocks       34 of 34 items passed, 446 s
+   FAIL  goals        2 of 3 items passed, 0 s
+         fail die_area_um2: 3.3975e+06 (at most 3.3968e+06)
+   SIGNOFF FAIL zenith_sar (not signed off): 28 passed; failed: goals
+
+Every own check passed (core skew 0.442 ns, fabric 0.068 ns, EM 0.172 of the limit, 12 scan
+chains of 6,856 flops). The floorplan stage had derived the die from the netlist's area at 53%,
+and the netlist with the fix after the freeze (41,445 cells against 41,320) gave a die one site
+wider, 2,181.60 um. The frozen outline is now set by the floorplan stage (b06e0d3). Margins kept
+at the slow and fast corners: setup +0.087 ns of 8.333 ns after the 5% derates and 0.25 ns of
+uncertainty, hold +0.056 ns after 50 ps of uncertainty, recovery +4.34 ns and removal +0.21 ns;
+each is on top of the uncertainty the specification asks for, and the layout figures are
+sign-off's own extraction, so no further margin is taken.

@@ -200,3 +200,13 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - not run
      - not recorded
      - 813,746 at global route (flow)
+   * - make signoff, clean clone beside the lock (:doc:`back_end`)
+     - 1c938a6
+     - GDS, sign-off
+     - +0.087 / 0.0 (sign-off)
+     - +22.616 (sign-off)
+     - +0.056 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 46,926 placed
+     - 816,103 (sign-off)

@@ -12,92 +12,99 @@ in IHP SG13G2 at a 120 MHz core clock, with eight SRAM macros. It is built with 
 <img src="runs/layout.png" width="480" alt="routed zenith_sar: the L outline with the DSP notch at the northeast, both cell FIFOs on the west edge, ring and pool SRAMs in two rows in the south arm">
 
 The picture is the routed layout of the final database of the clean-checkout `make signoff`
-run at b6bfbd5: the notch for the DSP interface block at the northeast, the two cell FIFOs
+run at 1c938a6: the notch for the DSP interface block at the northeast, the two cell FIFOs
 against the west edge with the UTOPIA pins between them, the four 512x64 SRAMs in two rows in
 the south arm with the datapath channel between them, and the context strip and CID map above.
 
 ## Targets and results
 
-The design is **not signed off**. `make signoff` was run from a clean checkout of b6bfbd5 to
-GDS, with `signoff run` in both modes at the slow, typical and fast corners; its verdict was
-SIGNOFF FAIL, with `electrical` the only failed check of the command (27 passed), and two own
-checks failed: `check-clocks` on fabric skew, and `check-final-floorplan`, whose chain trace
-did not look through the hold repair's delay cells (fixed after the run, and passing on that
-database). The items that failed stand in `signoff/pending` with their figures. There is one
-level, `zenith_sar`, so flat timing across a hierarchy does not apply. Figures name the run and
-commit that gave them; "sign-off" below is that run (runs/back_end.rst, runs/runs.rst).
+The design is **not signed off**. `make signoff` was run from a clean clone of 1c938a6 placed
+beside the lock, on 8 threads for the flow and 12 jobs for the command. Its verdict was
+SIGNOFF FAIL with one failed check of 29 compared: the locked goal on `die_area_um2`, because
+the floorplan stage still derived the outline from the netlist's area, and the netlist with the
+fix made after the RTL freeze came out one site (0.48 um) wider than the frozen outline. Every
+other check of the command passed, `lock` included, and every own check passed. The floorplan
+now sets the frozen outline (b06e0d3); the clean-checkout run of that commit had not finished
+when this README was written, so the figures below are those of 1c938a6. There is one level,
+`zenith_sar`, so flat timing across a hierarchy does not apply. runs/back_end.rst and
+runs/runs.rst hold the records, and runs/signoff.csv the run's figures.
 
 | Target | Result | Source |
 |---|---|---|
-| Function of requirement 1, self-checking bench | all 10 runs pass on the RTL, and on the synthesized and final netlists | sign-off `bench` and `gatesim`, b6bfbd5 |
-| Throughput, at most 64 core cycles per cell | rx 38, tx 53 | sign-off figures of `test=workload`, b6bfbd5 |
-| Parser's last word to playout write, at most 9 cycles | 8 cycles | `make checks` in `make signoff`, b6bfbd5 |
-| Requirement 5 run (clock stops under traffic, under 50,000 cycles) | passes on the RTL and on the final netlist | `test=clock_stop` in sign-off `bench` and `gatesim`, b6bfbd5 |
-| Mutants (85% of 30, 70% of 20 in control) | 93.3% and 80%, 6 survivors (runs/mutants.rst) | sign-off `mutants`, b6bfbd5 |
-| Coverage, 90% of lines and branches | 99.3% lines, 98.6% branches | sign-off `coverage` (also in CI), b6bfbd5 |
-| No control output unknown after reset (four-state) | passes | `make checks`, b6bfbd5 |
-| Starting utilization 53% | 53.04% of the L core; outline 2,181.12 x 1,557.36 um with a 654.24 x 623.70 um notch | `check-final-floorplan`, b6bfbd5 |
-| Setup met in func and shift, slow corner with OCV | met: func +0.065 ns, shift +22.558 ns | sign-off `slack`, b6bfbd5 |
-| Hold met, fast corner too | met: func +0.042 ns and shift +0.049 ns at the fast corner (+0.138 ns slow, +0.073 ns typical) | sign-off `slack`, b6bfbd5 |
-| Recovery and removal on every reset pin, both corners | met (part of the 36 slack items) | sign-off `slack`, b6bfbd5 |
-| Skew within 0.6 ns per domain, insertion at most 2.7 ns | core 0.545 / 2.352 ns, utopia_rx 0.185 / 0.688, utopia_tx 0.218 / 0.769, netref 0.002 / 0.259; **fabric skew 0.604 ns, open** (insertion 1.180) | `check-clocks`, slow corner, extracted, b6bfbd5 |
-| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers near their mean | met; port registers within 17 to 94 ps of their interface's mean | sign-off `sdc`, `slack`, `clocks`, b6bfbd5 |
-| Slew, capacitance, fanout | **open**: 10 SRAM data inputs over the slew limit (worst 0.780 ns against 0.595 ns) and 12 pins over capacitance (worst 695 fF against 600 fF) | sign-off `electrical`, b6bfbd5 |
-| Static IR drop within 3% | 0.059% (0.70 mV), fed at the block's 43 TopMetal1 pins of each supply as ideal sources, so an estimate of the block's own share | sign-off `ir`, b6bfbd5 |
-| DC electromigration | met: worst 0.133 of the limit (VSS Metal1); via limits read as mA per cut (runs/electromigration.rst) | `check-em`, b6bfbd5 |
-| No TopMetal2 shape (TM2.bR) | none in the GDS | `check-topmetal2`, b6bfbd5 |
-| Scan chains shift on the final netlist | all 12 chains (6,854 flops) return their patterns | `check-scan`, b6bfbd5 |
-| About 31,000 placed cells | **open**: 46,338 placed (31,600 logic cells at synthesis, 6,854 flops, tie cells, trees, repair and hold buffers) | sign-off `placement`, b6bfbd5 |
-| DRC, LVS, antennas, routing | DRC clean (main and extra rules), LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing`, b6bfbd5 |
-| Equivalence and RTL comparison | pass | sign-off `equiv`, `rtl`, b6bfbd5 |
-| Clock-domain crossings | 137 crossings, all with a listed scheme | sign-off `crossings`, b6bfbd5 |
-| Power (typical corner, workload) | 55.4 mW | sign-off `power`, b6bfbd5 |
+| Function of requirement 1, self-checking bench | all 11 runs pass on the RTL, and on the synthesized and final netlists from four start states each | sign-off `bench` and `gatesim`, 1c938a6 |
+| Throughput, at most 64 core cycles per cell | rx 38, tx 53 | sign-off figures of `test=workload`, 1c938a6 |
+| Parser's last word to playout write, at most 9 cycles | 8 cycles | `make checks` in `make signoff`, 1c938a6 |
+| Requirement 5 run (clock stops under traffic, under 50,000 cycles) | passes on the RTL and on the final netlist | `test=clock_stop` in sign-off `bench` and `gatesim`, 1c938a6 |
+| Mutants (85% of 30, 70% of 20 in control) | 93.3% and 85%, survivors 2, 29, 94, 96, 97 (runs/mutants.rst) | sign-off `mutants`, 1c938a6 |
+| Coverage, 90% of lines and branches | 99.3% lines, 98.7% branches | sign-off `coverage`, 1c938a6 |
+| No control output unknown after reset (four-state) | passes | `make checks`, 1c938a6 |
+| Starting utilization 53% | 53.05% of the L core | `check-final-floorplan`, 1c938a6 |
+| Frozen outline, at most 3,396,790 um2 | **missed at 1c938a6**: 3,397,540 um2 (2,181.60 x 1,557.36 um); set to the frozen 2,181.12 x 1,557.36 um at b06e0d3, not yet through `make signoff` | sign-off `goals`, 1c938a6 |
+| Setup met in func and shift, slow corner with OCV | met: func +0.087 ns, shift +22.616 ns | sign-off `slack`, 1c938a6 |
+| Hold met, fast corner too | met: func +0.056 ns at the fast corner (shift the same) | sign-off `slack`, 1c938a6 |
+| Recovery and removal on every reset pin, both corners | met (recovery +4.342 ns, removal +0.206 ns at the fast corner) | sign-off `slack`, 1c938a6 |
+| Skew within 0.6 ns per domain, insertion at most 2.7 ns | core 0.442 / 2.259 ns, fabric 0.068 / 1.101, utopia_rx 0.198 / 0.692, utopia_tx 0.178 / 0.746, netref 0.004 / 0.325 | `check-clocks`, slow corner, extracted, 1c938a6 |
+| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers near their mean | met; port registers within 25 to 139 ps of their interface's mean | sign-off `sdc`, `slack`, `clocks`; `check-clocks`, 1c938a6 |
+| Slew, capacitance, fanout | met at every corner: worst slew 0.495 ns against 0.595 ns, worst capacitance 276 fF against 300 fF | sign-off `electrical`, 1c938a6 |
+| Static IR drop within 3% | 0.072% VSS, 0.053% VDD, fed at the block's 43 TopMetal1 pins of each supply as ideal sources, so an estimate of the block's own share | sign-off `ir`, 1c938a6 |
+| DC electromigration | met: worst 0.172 of the limit (VSS Metal1); via limits per via, as the process specification gives them (runs/electromigration.rst) | `check-em`, 1c938a6 |
+| No TopMetal2 shape (TM2.bR) | none in the GDS | `check-topmetal2`, 1c938a6 |
+| Scan chains shift on the final netlist | all 12 chains (6,856 flops) return their patterns | `check-scan`, 1c938a6 |
+| About 31,000 placed cells (corrected plan: about 46,000) | 46,926 placed (31,654 logic cells at synthesis, 6,856 flops, 6,062 tie cells, 899 hold delay cells, trees and repair buffers) | sign-off `size`; final database of the working build of 1c938a6 |
+| DRC, LVS, antennas, routing | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing`, 1c938a6 |
+| Equivalence and RTL comparison | pass | sign-off `equiv`, `rtl`, 1c938a6 |
+| Clock-domain crossings | every crossing with a listed scheme | sign-off `crossings`, 1c938a6 |
+| Power (typical corner, workload) | 55.2 mW | sign-off `power`, 1c938a6 |
+
+Pictures of the placed, clock-tree and routed stages of that run (`make pictures`) are in
+runs/placed.png, runs/clock_tree.png and runs/routed.png, and the global router's congestion
+around the macro rows (`make congestion`) in runs/congestion.txt.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 138ea68 (doc/plan.rst, *RTL freeze*): from then on an RTL change
-needs a reason from a report, a review finding or a failing test. The outline that 53% starting
-utilization gave is the die polygon (0, 0), (2181.12, 0), (2181.12, 933.66), (1526.88, 933.66),
-(1526.88, 1557.36), (0, 1557.36) um, with a bounding box of 2,181.12 x 1,557.36 um
-(3,396,789 um2, sign-off's `die_area_um2`) and an L of 2,988,740 um2.
+The RTL was frozen at commit 138ea68 (doc/plan.rst, *RTL freeze*). One change followed, for a
+counterexample of the protocol models (3272073). The outline is the die polygon (0, 0),
+(2181.12, 0), (2181.12, 933.66), (1526.88, 933.66), (1526.88, 1557.36), (0, 1557.36) um, with a
+bounding box of 2,181.12 x 1,557.36 um (3,396,789 um2, sign-off's `die_area_um2`).
+
+## Release
+
+Release 1.0 is the configuration of doc/plan.rst, *Released configuration* (`VCC_COUNT` 2). It
+is not signed off: the clean-checkout `make signoff` of its commit is the open item below.
 
 ## Status
 
-What is closed: the RTL (frozen at 138ea68, doc/plan.rst), its bench and reference model, the
-protocol models, the specification and the interface, the constraints of both modes, and the
-flow from synthesis to GDS and the hand-off views, all from `make`. What is open:
+Closed since the run of b6bfbd5 (runs/back_end.rst): slew and capacitance (the estimates now use
+layer values fitted to sign-off's extraction, and the ring write registers stand at their banks'
+pins), the fabric skew (0.604 ns before, 0.068 ns now), the third-VCC release write that the
+protocol models found (`make model` passes; `make bench-vcc` runs the bench at `VCC_COUNT` 3 and
+4, all 30 runs pass), the random start of the reset runs, the reading of the via current limits,
+the SDC views (written from the final database; they agree with sign-off within 3 ps at the slow
+and typical corners on the run of b6bfbd5, runs/views.rst) and the stage pictures. Open:
 
-- Electrical: 10 SRAM data-input pins over their slew limit and 12 pins over capacitance at
-  the slow corner (signoff/pending). The nets from the read registers in the channel between
-  the macro rows extracted at about twice their global-route capacitance, and the ECO stage has
-  no repair that judges the nets it creates. Two trial ECOs that buffered the offending pins
-  by hand, after this run, cleared most of them but broke hold at three or four SRAM inputs
-  (runs/back_end.rst); they are not in the flow and not part of its figures.
-- Fabric skew is 0.604 ns against 0.6 ns: the registers that the small fabric tree hangs on its
-  root arrive 0.6 ns ahead of the AHB port subtree once extracted, while the placement estimate
-  put them together.
-- Size. 46,338 placed cells against the planned 31,000: the kit's flops all have a reset pin, so
-  each unreset flop gets its own tie cell, and the trees, repair and hold buffers follow.
+- The clean-checkout `make signoff` of b06e0d3, with the frozen outline set, had not finished.
+  Until it passes, nothing here is signed off.
+- The bench case `release_write_waits_for_port` passes on the RTL before the fix as well as after
+  it: the bench keeps the context port busy for at most 4 cycles, and the fault needs about 6.
+  With release writes forced to wait 6 cycles in a private copy, the case failed on the frozen
+  RTL and passed on the fixed one (doc/plan.rst, *Verification*). Nine cases named in
+  doc/models.rst's table are not bench runs of their own.
+- The models check only a third VCC, which carries other channels' packets, and the drain
+  property only with two VCCs (doc/models.rst).
+- Mutants: five survive. 2, 29 and 97 survive at `VCC_COUNT` 4 too, 94 is held off by the issue
+  hold after a last payload, and 96 needs five busy port cycles in a row where the bench reaches
+  four (runs/mutants.rst).
+- Size: 46,926 placed cells against the first plan's 31,000. The kit's flops all have a reset
+  pin, so each unreset flop gets its own tie cell, and the trees, repair and hold buffers follow.
 - The IR drop figure rests on ideal sources at the block's TopMetal1 pins; the chip's own grid
   and bumps are not modelled, so it is the block's share only.
-- The protocol models find, with a third VCC, a release write that can erase a newer packet in
-  the same slot (doc/models.rst). The delivered build has two VCCs and passes; `make model`
-  reports that run as failed until the writer treats a slot with a pending release write as
-  busy. The RTL is frozen without this change.
-- Mutants: six survive. Survivors 2, 29 and 97 are argued unobservable with two VCCs, 94 and 96
-  are argued unreachable from the ports (96 only on queue entry 0; the same fault on entry 1 is
-  now caught), and 101 is partly covered (runs/mutants.rst).
-- In RTL simulation from a random initial state, assertions can fire at the first core edge,
-  because a region reset register that starts at 1 sees no falling reset edge. Hardware resets
-  are level-sensitive; the netlists and the zero-initialized runs are not affected.
+- The fast-corner SDC view agreed with sign-off only after the extraction fix (761fdf8); that was
+  shown on a corrected extraction of the b6bfbd5 layout, not on a run of the current flow.
 - Yosys's slang front end dropped a conditional write through a variable part-select in the
   playout writer. The write now uses constant selects, and the mutant check runs every bench
   run on the RTL as Yosys reads it; no check covers this class of construct as such.
-- Each stage saves its database, but only the final layout has a picture (`make finish`, from the
-  GDS): OpenROAD cannot save images without a display (GUI-0078), and no picture of the
-  intermediate stages is drawn from their DEF yet.
-- The DC electromigration check reads the kit's via limits as mA per cut; read per square um
-  of cut area, Via1 to Via4 would stand near their limit (runs/electromigration.rst).
+- The electromigration check applies the process specification's limits, given at 105 C, at the
+  125 C corner without derating (runs/electromigration.rst).
 
 ## Layout of the repository
 
@@ -129,19 +136,31 @@ latency and four-state checks, the flow through placement (which stops on an unc
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) with
 the floorplan check, and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds from the checkout to GDS and the hand-off views (`build/views`: GDS,
-LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC of both modes), runs
-`signoff run signoff/zenith_sar.toml` and then the project's own checks: `make checks` (latency
-and four-state), `check-final-floorplan` (utilization, keep-outs, pin sides and order, macro
-orientation, chains and layers on the final database), `check-clocks` (skew and insertion per
-domain and port-register windows at the slow corner on the extracted layout), `check-topmetal2`
-(no TopMetal2 shape in the GDS, so the kit's TM2.bR holds), `check-scan` (a pattern shifted through
-every chain of the final netlist) and `check-em` (DC electromigration of the grid from the
-sign-off IR currents). It fails unless the command prints SIGNOFF PASS and every own check
-passes. It takes about 50 minutes to the views and 30 more for the command, on 8 threads.
-`make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv.
+`make signoff` rebuilds from the checkout to GDS and the hand-off views, draws the stage pictures
+and the congestion excerpt, runs `signoff run signoff/zenith_sar.toml` and then the project's own
+checks: `make checks` (latency and four-state), `check-final-floorplan` (utilization, keep-outs,
+pin sides and order, macro orientation, chains and layers on the final database), `check-clocks`
+(skew and insertion per domain and port-register windows at the slow corner on the extracted
+layout), `check-topmetal2` (no TopMetal2 shape in the GDS, so the kit's TM2.bR holds),
+`check-scan` (a pattern shifted through every chain of the final netlist) and `check-em` (DC
+electromigration of the grid from the sign-off IR currents). It fails unless the command prints
+SIGNOFF PASS and every own check passes. The run of 1c938a6 took 94 minutes in all, about an
+hour of it for the flow on 8 threads. `make signoff SIGNOFF_FLAGS=--record` also writes the
+run's figures to runs/signoff.csv.
+
+The hand-off views, from `make views`, are in `build/views`:
+
+| View | File | Made by |
+|---|---|---|
+| Layout, SRAM layouts merged | `zenith_sar.gds` | the final database, streamed with the kit's SRAM GDS |
+| Abstract | `zenith_sar.lef` | the final stage's abstract: pins on the plan's edges, TopMetal1 supply pins, obstructions on Metal1 to TopMetal1, TopMetal2 free |
+| Timing models | `zenith_sar_slow.lib`, `zenith_sar_fast.lib` | `write_timing_model`, one corner a session |
+| Netlist | `zenith_sar.v` | the final database |
+| Parasitics | `zenith_sar_slow.spef`, `zenith_sar_fast.spef` | extraction at 1.12 and 0.88 of the kit's nominal capacitance |
+| Constraints | `zenith_sar_func.sdc`, `zenith_sar_shift.sdc` | written from the final database with the tree built, each exception with its reason; each reads alone in OpenSTA |
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` and
 `views` run the flow stages, each again only when the content of its inputs or the values of
-its settings change; `make model` runs the protocol models (outside CI); `make bench` runs the
-bench alone.
+its settings change; `make pictures` and `make congestion` draw the stage pictures and the
+global-route congestion excerpt; `make model` runs the protocol models and `make bench-vcc` the
+bench at `VCC_COUNT` 3 and 4 (both outside CI); `make bench` runs the bench alone.
