@@ -491,3 +491,34 @@ at the slow and fast corners: setup +0.087 ns of 8.333 ns after the 5% derates a
 uncertainty, hold +0.056 ns after 50 ps of uncertainty, recovery +4.34 ns and removal +0.21 ns;
 each is on top of the uncertainty the specification asks for, and the layout figures are
 sign-off's own extraction, so no further margin is taken.
+
+make signoff from a clean clone of b06e0d3
+==========================================
+
+With the frozen outline set by the floorplan stage, a clean clone of b06e0d3 beside the lock ran
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` in 96 minutes:
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed
+   PASS  slack        36 of 36 items passed, 136 s
+   PASS  electrical   19 of 19 items passed, 134 s
+   PASS  drc          3 of 3 items passed, 1686 s
+   SIGNOFF PASS zenith_sar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   make signoff: not signed off, failed: check-clocks
+
+The project's clock check failed twice:
+
+.. code-block:: text
+
+   core        6586 registers  8 macro pins: arrival 1.704 to 2.343 ns, registers alone 1.704 to 2.343 ns
+   FAIL core skew 0.639 ns within 0.6 ns
+   utopia_tx     98 registers  1 macro pins: arrival 0.758 to 1.250 ns, registers alone 0.758 to 1.250 ns
+   utopia_tx    23 port registers, mean arrival 0.947 ns, farthest u_utopia_tx_port.utopia_tx_soc$_DFF_PN0_/CLK
+   FAIL utopia_tx port registers within 0.189 ns of their mean (150 ps)
+
+The same flow on a die one site wider (1c938a6) met both, at 0.442 ns and 139 ps. The trees are
+balanced against placement estimates, and the narrower die moved the result by about 0.2 ns on
+the core tree and 0.5 ns of utopia_tx insertion. The cause was not analysed in this session and no
+repair was tried; both misses stand in signoff/pending. Setup keeps +0.103 ns and hold +0.050 ns
+at the fast corner, after the uncertainties of the specification and on sign-off's own extraction.

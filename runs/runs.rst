@@ -210,3 +210,13 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - 0 (sign-off drc)
      - 46,926 placed
      - 816,103 (sign-off)
+   * - make signoff, clean clone beside the lock, frozen outline set (:doc:`back_end`)
+     - b06e0d3
+     - GDS, sign-off
+     - +0.103 / 0.0 (sign-off)
+     - +22.775 (sign-off)
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 47,275 placed
+     - 822,268 (sign-off)

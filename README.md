@@ -12,49 +12,48 @@ in IHP SG13G2 at a 120 MHz core clock, with eight SRAM macros. It is built with 
 <img src="runs/layout.png" width="480" alt="routed zenith_sar: the L outline with the DSP notch at the northeast, both cell FIFOs on the west edge, ring and pool SRAMs in two rows in the south arm">
 
 The picture is the routed layout of the final database of the clean-checkout `make signoff`
-run at 1c938a6: the notch for the DSP interface block at the northeast, the two cell FIFOs
+run at b06e0d3: the notch for the DSP interface block at the northeast, the two cell FIFOs
 against the west edge with the UTOPIA pins between them, the four 512x64 SRAMs in two rows in
 the south arm with the datapath channel between them, and the context strip and CID map above.
 
 ## Targets and results
 
-The design is **not signed off**. `make signoff` was run from a clean clone of 1c938a6 placed
-beside the lock, on 8 threads for the flow and 12 jobs for the command. Its verdict was
-SIGNOFF FAIL with one failed check of 29 compared: the locked goal on `die_area_um2`, because
-the floorplan stage still derived the outline from the netlist's area, and the netlist with the
-fix made after the RTL freeze came out one site (0.48 um) wider than the frozen outline. Every
-other check of the command passed, `lock` included, and every own check passed. The floorplan
-now sets the frozen outline (b06e0d3); the clean-checkout run of that commit had not finished
-when this README was written, so the figures below are those of 1c938a6. There is one level,
-`zenith_sar`, so flat timing across a hierarchy does not apply. runs/back_end.rst and
-runs/runs.rst hold the records, and runs/signoff.csv the run's figures.
+`make signoff` was run from a clean clone of b06e0d3 placed beside the lock, on 8 threads for
+the flow and 12 jobs for the command (96 minutes in all). The command gave **SIGNOFF PASS**
+(29 checks passed, `lock` compared; frozen, rebuilt, levels, faults and record not applicable).
+The design is **not signed off**, because one own check failed: `check-clocks` read the core skew
+at 0.639 ns against 0.6 ns, and the utopia_tx port registers 189 ps from their mean against the
+150 ps that the plan sets (sign-off's own window for port registers, 300 ps, passed). Every other
+own check passed. Both misses stand in `signoff/pending`. There is one level, `zenith_sar`, so
+flat timing across a hierarchy does not apply. runs/back_end.rst and runs/runs.rst hold the
+records, and runs/signoff.csv the run's figures.
 
 | Target | Result | Source |
 |---|---|---|
-| Function of requirement 1, self-checking bench | all 11 runs pass on the RTL, and on the synthesized and final netlists from four start states each | sign-off `bench` and `gatesim`, 1c938a6 |
-| Throughput, at most 64 core cycles per cell | rx 38, tx 53 | sign-off figures of `test=workload`, 1c938a6 |
-| Parser's last word to playout write, at most 9 cycles | 8 cycles | `make checks` in `make signoff`, 1c938a6 |
-| Requirement 5 run (clock stops under traffic, under 50,000 cycles) | passes on the RTL and on the final netlist | `test=clock_stop` in sign-off `bench` and `gatesim`, 1c938a6 |
-| Mutants (85% of 30, 70% of 20 in control) | 93.3% and 85%, survivors 2, 29, 94, 96, 97 (runs/mutants.rst) | sign-off `mutants`, 1c938a6 |
-| Coverage, 90% of lines and branches | 99.3% lines, 98.7% branches | sign-off `coverage`, 1c938a6 |
-| No control output unknown after reset (four-state) | passes | `make checks`, 1c938a6 |
-| Starting utilization 53% | 53.05% of the L core | `check-final-floorplan`, 1c938a6 |
-| Frozen outline, at most 3,396,790 um2 | **missed at 1c938a6**: 3,397,540 um2 (2,181.60 x 1,557.36 um); set to the frozen 2,181.12 x 1,557.36 um at b06e0d3, not yet through `make signoff` | sign-off `goals`, 1c938a6 |
-| Setup met in func and shift, slow corner with OCV | met: func +0.087 ns, shift +22.616 ns | sign-off `slack`, 1c938a6 |
-| Hold met, fast corner too | met: func +0.056 ns at the fast corner (shift the same) | sign-off `slack`, 1c938a6 |
-| Recovery and removal on every reset pin, both corners | met (recovery +4.342 ns, removal +0.206 ns at the fast corner) | sign-off `slack`, 1c938a6 |
-| Skew within 0.6 ns per domain, insertion at most 2.7 ns | core 0.442 / 2.259 ns, fabric 0.068 / 1.101, utopia_rx 0.198 / 0.692, utopia_tx 0.178 / 0.746, netref 0.004 / 0.325 | `check-clocks`, slow corner, extracted, 1c938a6 |
-| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers near their mean | met; port registers within 25 to 139 ps of their interface's mean | sign-off `sdc`, `slack`, `clocks`; `check-clocks`, 1c938a6 |
-| Slew, capacitance, fanout | met at every corner: worst slew 0.495 ns against 0.595 ns, worst capacitance 276 fF against 300 fF | sign-off `electrical`, 1c938a6 |
-| Static IR drop within 3% | 0.072% VSS, 0.053% VDD, fed at the block's 43 TopMetal1 pins of each supply as ideal sources, so an estimate of the block's own share | sign-off `ir`, 1c938a6 |
-| DC electromigration | met: worst 0.172 of the limit (VSS Metal1); via limits per via, as the process specification gives them (runs/electromigration.rst) | `check-em`, 1c938a6 |
-| No TopMetal2 shape (TM2.bR) | none in the GDS | `check-topmetal2`, 1c938a6 |
-| Scan chains shift on the final netlist | all 12 chains (6,856 flops) return their patterns | `check-scan`, 1c938a6 |
-| About 31,000 placed cells (corrected plan: about 46,000) | 46,926 placed (31,654 logic cells at synthesis, 6,856 flops, 6,062 tie cells, 899 hold delay cells, trees and repair buffers) | sign-off `size`; final database of the working build of 1c938a6 |
-| DRC, LVS, antennas, routing | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing`, 1c938a6 |
-| Equivalence and RTL comparison | pass | sign-off `equiv`, `rtl`, 1c938a6 |
-| Clock-domain crossings | every crossing with a listed scheme | sign-off `crossings`, 1c938a6 |
-| Power (typical corner, workload) | 55.2 mW | sign-off `power`, 1c938a6 |
+| Function of requirement 1, self-checking bench | all 11 runs pass on the RTL, and on the synthesized and final netlists from four start states each | sign-off `bench` and `gatesim`, b06e0d3 |
+| Throughput, at most 64 core cycles per cell | rx 38, tx 53 | sign-off figures of `test=workload`, b06e0d3 |
+| Parser's last word to playout write, at most 9 cycles | 8 cycles | `make checks` in `make signoff`, b06e0d3 |
+| Requirement 5 run (clock stops under traffic, under 50,000 cycles) | passes on the RTL and on the final netlist | `test=clock_stop` in sign-off `bench` and `gatesim`, b06e0d3 |
+| Mutants (85% of 30, 70% of 20 in control) | 93.3% and 85%, survivors 2, 29, 94, 96, 97 (runs/mutants.rst) | sign-off `mutants`, b06e0d3 |
+| Coverage, 90% of lines and branches | 99.3% lines, 98.7% branches | sign-off `coverage`, b06e0d3 |
+| No control output unknown after reset (four-state) | passes | `make checks`, b06e0d3 |
+| Starting utilization 53% | 53.06% of the L core | `check-final-floorplan`, b06e0d3 |
+| Frozen outline, at most 3,396,790 um2 | met: 2,181.12 x 1,557.36 um, 3,396,790 um2 | sign-off `goals`, b06e0d3 |
+| Setup met in func and shift, slow corner with OCV | met: func +0.103 ns, shift +22.775 ns | sign-off `slack`, b06e0d3 |
+| Hold met, fast corner too | met: func and shift +0.050 ns at the fast corner | sign-off `slack`, b06e0d3 |
+| Recovery and removal on every reset pin, both corners | met (recovery +6.618 ns, removal +0.182 ns at the fast corner) | sign-off `slack`, b06e0d3 |
+| Skew within 0.6 ns per domain, insertion at most 2.7 ns | **core skew 0.639 ns, open** (insertion 2.343 ns); fabric 0.057 / 1.059, utopia_rx 0.198 / 0.690, utopia_tx 0.492 / 1.250, netref 0.003 / 0.266 | `check-clocks`, slow corner, extracted, b06e0d3 |
+| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers within 150 ps of their mean | budgets met; port registers within 25 to 87 ps of their mean, **utopia_tx 189 ps, open** | sign-off `sdc`, `slack`, `clocks`; `check-clocks`, b06e0d3 |
+| Slew, capacitance, fanout | met at every corner: worst slew 0.537 ns against 0.595 ns, worst capacitance 274 fF against 300 fF | sign-off `electrical`, b06e0d3 |
+| Static IR drop within 3% | 0.062% VSS, 0.058% VDD, fed at the block's 43 TopMetal1 pins of each supply as ideal sources, so an estimate of the block's own share | sign-off `ir`, b06e0d3 |
+| DC electromigration | met: worst 0.175 of the limit (VSS Metal1); via limits per via, as the process specification gives them (runs/electromigration.rst) | `check-em`, b06e0d3 |
+| No TopMetal2 shape (TM2.bR) | none in the GDS | `check-topmetal2`, b06e0d3 |
+| Scan chains shift on the final netlist | all 12 chains (6,856 flops) return their patterns | `check-scan`, b06e0d3 |
+| About 31,000 placed cells (corrected plan: about 46,000) | 47,275 placed (31,654 logic cells at synthesis, 6,856 flops, 6,062 tie cells, 1,154 hold delay cells, trees and repair buffers) | sign-off `size`; final database, b06e0d3 |
+| DRC, LVS, antennas, routing | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing`, b06e0d3 |
+| Equivalence and RTL comparison | pass | sign-off `equiv`, `rtl`, b06e0d3 |
+| Clock-domain crossings | every crossing with a listed scheme | sign-off `crossings`, b06e0d3 |
+| Power (typical corner, workload) | 55.5 mW | sign-off `power`, b06e0d3 |
 
 Pictures of the placed, clock-tree and routed stages of that run (`make pictures`) are in
 runs/placed.png, runs/clock_tree.png and runs/routed.png, and the global router's congestion
@@ -69,12 +68,14 @@ bounding box of 2,181.12 x 1,557.36 um (3,396,789 um2, sign-off's `die_area_um2`
 
 ## Release
 
-Release 1.0 is the configuration of doc/plan.rst, *Released configuration* (`VCC_COUNT` 2). It
-is not signed off: the clean-checkout `make signoff` of its commit is the open item below.
+Release 1.0 is the configuration of doc/plan.rst, *Released configuration* (`VCC_COUNT` 2), built
+from b06e0d3, whose clean-checkout `make signoff` is the run above. It is not signed off: the
+command passes, and the project's clock check misses on core skew and on the utopia_tx port
+window.
 
 ## Status
 
-Closed since the run of b6bfbd5 (runs/back_end.rst): slew and capacitance (the estimates now use
+Closed since the run of b6bfbd5 (runs/back_end.rst): the outline goal, slew and capacitance (the estimates now use
 layer values fitted to sign-off's extraction, and the ring write registers stand at their banks'
 pins), the fabric skew (0.604 ns before, 0.068 ns now), the third-VCC release write that the
 protocol models found (`make model` passes; `make bench-vcc` runs the bench at `VCC_COUNT` 3 and
@@ -82,8 +83,11 @@ protocol models found (`make model` passes; `make bench-vcc` runs the bench at `
 the SDC views (written from the final database; they agree with sign-off within 3 ps at the slow
 and typical corners on the run of b6bfbd5, runs/views.rst) and the stage pictures. Open:
 
-- The clean-checkout `make signoff` of b06e0d3, with the frozen outline set, had not finished.
-  Until it passes, nothing here is signed off.
+- Core skew 0.639 ns against 0.6 ns, and the utopia_tx port registers 189 ps from their mean
+  against 150 ps (`make check-clocks` on the run of b06e0d3). The run of 1c938a6, whose die was
+  one site wider, met both (0.442 ns, 139 ps): the tree stage balances against placement
+  estimates, and one site of outline moved its result by 0.2 ns. The utopia_tx insertion rose
+  from 0.746 to 1.250 ns. Not yet analysed or repaired; no trial has been made.
 - The bench case `release_write_waits_for_port` passes on the RTL before the fix as well as after
   it: the bench keeps the context port busy for at most 4 cycles, and the fault needs about 6.
   With release writes forced to wait 6 cycles in a private copy, the case failed on the frozen
@@ -144,7 +148,7 @@ pin sides and order, macro orientation, chains and layers on the final database)
 layout), `check-topmetal2` (no TopMetal2 shape in the GDS, so the kit's TM2.bR holds),
 `check-scan` (a pattern shifted through every chain of the final netlist) and `check-em` (DC
 electromigration of the grid from the sign-off IR currents). It fails unless the command prints
-SIGNOFF PASS and every own check passes. The run of 1c938a6 took 94 minutes in all, about an
+SIGNOFF PASS and every own check passes. The run of b06e0d3 took 96 minutes in all, about an
 hour of it for the flow on 8 threads. `make signoff SIGNOFF_FLAGS=--record` also writes the
 run's figures to runs/signoff.csv.
 
