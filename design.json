@@ -107,7 +107,8 @@
       "+test=workload",
       "+test=registers",
       "+test=tick_scan",
-      "+test=release_write_waits_for_port"
+      "+test=release_write_waits_for_port",
+      "+test=one_vcc_per_channel,tick_skips_lock_packet,completion_meets_tick,header_after_last_payload,header_after_abort,table_write_cancels_claim,table_write_waits_for_decision,pool_free_meets_allocate,tx_hold_fills_assembly"
     ]
   },
   "spec": "doc/plan.rst",

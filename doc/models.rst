@@ -555,14 +555,87 @@ the other.
        cells after the restart carry every queued packet once and in order
      - transmit hold
 
-The bench holds release_write_waits_for_port as a run of its own, and tick_finds_slot_being_read
-and cancelled_packet_keeps_writing inside ``test=tick_scan``. The other nine cases of the table
-are not in the bench under their names: one_vcc_per_channel, tick_skips_lock_packet,
-completion_meets_tick, header_after_last_payload, header_after_abort, table_write_cancels_claim,
-table_write_waits_for_decision, pool_free_meets_allocate and tx_hold_fills_assembly.
-``test=playout`` sends sequences close to one_vcc_per_channel and table_write_cancels_claim, and
-``test=tick_scan`` a completion and a table write at the scan, but these have not been compared
-with the initial states and outcomes of the table.
+Every case of the table is a test of the bench under its own name, except
+tick_finds_slot_being_read and cancelled_packet_keeps_writing, which run inside
+``test=tick_scan``. release_write_waits_for_port is a sign-off run of its own. The other nine
+follow each other, each from a fresh reset, in one sign-off run whose ``+test`` names them
+separated by commas, because the sign-off command accepts at most twelve runs of a bench. Any of
+them can be run alone with ``+test=NAME``. Each test judges the outcome of the table from the
+ports, that is from the ``voice_rx`` and ``utopia_tx`` streams, the counters and the context read
+back over AHB. Where a packet's fate is judged directly, the test keeps it from the playout model
+and adds its count to the model afterwards.
+
+.. list-table:: Tests of the cases
+   :header-rows: 1
+
+   * - Case
+     - What the test does
+     - Cycle relation reached
+   * - one_vcc_per_channel
+     - Four rounds, in which VCC 0 and VCC 1 take turns to send the straddling packet (LI 40).
+       The other VCC's packet has the next sequence number or the same one. It must never be
+       played and must be counted in ``rx_packets_dropped``, and the straddling packet must be
+       played.
+     - In every round
+   * - tick_skips_lock_packet
+     - Two rounds. The context is read between the two ticks, where it must read as written,
+       and after the completion, where it must hold the timer at 2, the playout sequence s-1,
+       lock state 1 and the slot full. The packet must be played at the second tick after its
+       completion.
+     - In every round
+   * - completion_meets_tick
+     - The cell with the tail of the packet due at the tick (LI 24) and a whole packet due one
+       tick later is swept over 24 cycles, from 38 to 15 cycles before the tick. The due packet
+       must be played at its tick or counted in ``rx_packets_late``, once along the sweep, and the
+       second packet must always be played at its own tick. A round takes two ticks.
+     - Completions of the channel were granted from 6 cycles before to 6 cycles after the
+       scheduler's read grant, in every cycle but that of the read. A completion granted two
+       cycles after the read, and written in the cycle of the scheduler's decision, came in 7
+       of 72 rounds.
+   * - header_after_last_payload
+     - Eight rounds, over the four word alignments and with a first packet of LI 0 or 3. The
+       second header must never be played and must be counted in ``rx_packets_dropped``, and
+       the first packet must be played.
+     - In all 8 rounds the second header was decided 2 cycles after the last payload
+   * - header_after_abort
+     - Four rounds. The lock packet (LI 30) is aborted by an SN error in its VCC's next cell. A
+       header of sequence s+5 follows, in turn from the same VCC at OSF 0 of that cell and from
+       the other VCC's cell parsed next. The context must read back locked at s-1 with lock
+       state 2, and the lock packet must be counted as accepted and as dropped.
+     - Not reached for another VCC. Its header was decided 29 cycles after the abort, because
+       the parser sends an abort only at a start field and still reads the rest of that cell.
+       The header of the same VCC was decided in the cycle after the abort.
+   * - table_write_cancels_claim
+     - Two rounds, one for each of VCC 0 and 1. The context must read as written before and
+       after the tail, and the counters must show one packet accepted, two dropped (the packet
+       and a filler packet without a CID lane), none late and none played.
+     - In every round
+   * - table_write_waits_for_decision
+     - The TABLE_COMMAND write is swept over 32 fabric cycles after the CONTROL write that lets
+       the parser start on the waiting cell. The context must read back as written, with the
+       packet counted as dropped, or locked by the packet with its slot full. The outcome must
+       change once along the sweep.
+     - The write was pending at the decision and granted 4 cycles after it in 1 of 32 rounds.
+       In another round it was granted between the header's read and its decision.
+   * - pool_free_meets_allocate
+     - Every VCC is filled to 16 buffers with its PHY held. One PHY then sends one cell, and a
+       shortest packet for its VCC is checked in a swept cycle, 40 to 87 core cycles after the
+       cell's first word. The packet must be dropped before the VCC's first buffer is freed and
+       queued after it, once along the sweep. At the end every VCC fills to 16 again and every
+       queued packet must be sent.
+     - Reached only with ``VCC_COUNT`` 4, where one allocation met a release with one buffer
+       free, in ``make bench-vcc``. With 2 and 3 VCCs at least 32 and 16 buffers stay free.
+   * - tx_hold_fills_assembly
+     - Every VCC is assigned to PHY 0, and ``clk_utopia_tx`` stops for 30 us while 24 packets
+       for each VCC are sent. ``voice_tx_room`` must be 0 for every VCC before the restart, and
+       some packets must be dropped for room. Packets queued during the stop must leave once and
+       in order, at most the two cells of the FIFO may be lost, and the pool is then filled to
+       every VCC's limit again.
+     - In the run
+
+The relations were found with a probe in a private copy of the bench, at ``VCC_COUNT`` 2 and for
+pool_free_meets_allocate at 4. In the sign-off bench check recorded in *Mutant survivors*, the run
+of the nine took 6.1 s of the 34.2 s of simulation.
 
 ``test=release_write_waits_for_port`` locks channel 10 with a period of one tick, and a packet of
 sequence s fills slot k two ticks before the tick that releases it. Channel 9, with a period of 255
@@ -597,6 +670,9 @@ bench with two VCCs, and at 3 and 4 in ``make bench-vcc``.
    * - with the release write check, in the same private copy
      - 4
      - passes
+   * - as frozen, with the case cell rearranged in a private copy of the bench (see below)
+     - 3 and 4
+     - passes, the release write of channel 10 waits at most 5 cycles
 
 The case therefore does not catch the fault in the RTL as frozen. A probe bound into a private
 build counted at most 4 consecutive cycles in which a completion or a lookup took the context port,
@@ -606,3 +682,25 @@ decided after the reader has freed the slot, about 6 cycles. The model's trace f
 with two aborts issued one cycle apart, while the parser sends one abort at the start field of a
 cell, or one for each VCC at the end of a flush, with no event behind them. The model times events
 more freely than the parser, and no run of the bench has reached its counterexample.
+
+A second search was made on the RTL as frozen at ``VCC_COUNT`` 3 and 4, with private copies of the
+bench and a probe. The release write of channel 10 waits behind the timer write of channel 9, so it
+is granted in the second cycle in which neither a completion nor a lookup takes the port. The fault
+needs that grant to come after the completion of a packet of s+4 that is decided at least 4 cycles
+after the release decision, which means a wait of 7 cycles or more. Shortest packets take a lookup
+and a completion in every 3 cycles and leave the third cycle free. Four busy cycles in a row come
+only where the straddling header at the end of one cell meets the first header of the next cell
+while the event queue is full, and the reads of channels 9 and 10 must then fall into two free
+cycles in a row just before that burst. A short script enumerated event sequences under the rules by
+which events leave the event queue (one event per cycle, none in the cycle after a packet end, no
+header while a packet end or an abort is at P5, one abort at the start field of a cell). With
+ordinary cells it found the fault only when the reads of channels 9 and 10 are granted in
+consecutive cycles. The case cell was rearranged to match those sequences. It opened with the tail
+of a straddling packet (40 to 20 octets), then carried up to five shortest packets, the first packet
+of s+4 and, at its end, the header of the duplicate. Cells of shortest packets of the other VCCs
+followed at OSF 0. Swept over 48 offsets, the release write waited at most 5 cycles and every run
+passed on the RTL as frozen. At the end of a flush the parser sends one abort for each VCC in
+consecutive cycles, but no event follows them, because the FIFO is then empty, so a flush gives at
+most ``VCC_COUNT`` busy cycles. AHB table accesses come after the scheduler's writes on the port and
+cannot hold them back. No legal sequence that makes the case fail on the RTL as frozen was found,
+and the case is left unchanged.

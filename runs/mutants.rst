@@ -2,7 +2,68 @@
 Mutant survivors
 =================
 
-The latest mutant check is a run of the working tree at 675517927f4cb02768711ace2704a82e49681ca9
+The latest mutant check is a run of the working tree at 6ed0f56138cb4766aae2cbfe7c18d17ff55ba94b
+plus uncommitted bench changes (the nine cases of the protocol models that were not yet tests,
+added as one run of the bench, *Zenith-SAR protocol models*, "Testbench cases"). It was run as
+
+.. code-block:: text
+
+   signoff run signoff/zenith_sar.toml --only lock,design,bench,mutants -j 4 --out /var/cache/zenith_sar/build/h_bench2/mutants
+
+and printed these lines.
+
+.. code-block:: text
+
+   PASS  bench        19 of 19 items passed, 144 s
+   PASS  mutants      2 of 2 items passed, 411 s
+           note: survivor 2 (all): rtl/playout_reader.sv:182: u_playout_reader.packets_kept[2] stuck at 0 in 'packets_kept - 3'd1', in the logic of u_playout_reader.packets_less (Yosys's $sub, pin A, bit 2 of 3)
+           note: survivor 29 (all): rtl/tx_buffer_pool.sv:171: 'append_free && free_count != 7'd0' stuck at 1 in 'append_free && free_count != 7'd0 && free_tail == 6'(i)', in the logic of u_tx_buffer_pool.link
+           note: survivor 94 (control): rtl/playout_writer.sv:478: 'entry_slot[i] == cancel_slot' stuck at 1, in the logic of u_playout_writer.cancel_hit
+           note: survivor 96 (control): rtl/channel_context.sv:334: 'queue_channel[entry] == next_address' stuck at 0 in 'next_write && next_override && queue_valid[entry] && queue_channel[entry] == next_address', in the logic of u_channel_context.queue_valid
+           note: survivor 97 (control): rtl/tx_buffer_pool.sv:189: u_tx_buffer_pool.do_link stuck at 1 in 'do_link && port_tail_valid', in the logic of u_tx_buffer_pool.next_octets
+   all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+.. list-table:: Mutant check before and after the nine cases
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Mutants caught, all and control
+     - 93.3% and 85%
+     - 93.3% and 85%
+   * - Survivors
+     - 2, 29, 94, 96, 97
+     - 2, 29, 94, 96, 97
+   * - Simulation time of the bench check (s)
+     - 21.1
+     - 34.2, of which 6.1 in the run of the nine cases
+   * - Bench check and mutant check (s)
+     - 114 and 328
+     - 144 and 411
+
+The build host carried other jobs during the run, so the times are not comparable with the earlier
+run beyond the share of the new run. The new cases catch no further drawn mutant. ``make bench-vcc``
+was run on the same tree, with ``BENCH_VCC_OUT=build/h_bench2/bench-vcc``, and printed
+
+.. code-block:: text
+
+   PASS VCC_COUNT=3 test=one_vcc_per_channel,tick_skips_lock_packet,completion_meets_tick,header_after_last_payload,header_after_abort,table_write_cancels_claim,table_write_waits_for_decision,pool_free_meets_allocate,tx_hold_fills_assembly
+   PASS VCC_COUNT=4 test=one_vcc_per_channel,tick_skips_lock_packet,completion_meets_tick,header_after_last_payload,header_after_abort,table_write_cancels_claim,table_write_waits_for_decision,pool_free_meets_allocate,tx_hold_fills_assembly
+   bench-vcc: all 32 runs passed
+
+Two attempts on survivors 94 and 96 were made for this change, neither of which is in the bench.
+For 94 a sweep was tried in which the packet due at the tick is aborted by an SN error at the start
+of its VCC's next cell, while the header of the next sequence number at OSF 0 is decided in the
+cycle after the abort, over 24 offsets around the scan of the channel. On a copy of the RTL with the
+mutant applied by hand (``VCC_COUNT`` 2) the second packet was played in all 79 rounds, so the
+mutant survived. For 96 the search for longer busy stretches of the context port (*Zenith-SAR
+protocol models*, "Runs of release_write_waits_for_port") reached a queued scheduler write that
+waited 5 cycles, where the runs before reached 3, but never 5 busy cycles in a row, and no relock
+was placed in that window. The copy of the mutant was not run against it.
+
+The check before this one was a run of the working tree at 675517927f4cb02768711ace2704a82e49681ca9
 plus uncommitted bench changes (the free list walk in ``test=tx_packing``,
 ``test=release_write_waits_for_port``, random starts of the reset runs and the start in shift). It
 was run as
