@@ -197,10 +197,64 @@ again with that fast SPEF (same database and scripts), and every row is then wit
 
 The remaining 3 ps at typical is on ``voice_rx_ready``, whose budget counts from the core
 reference pin: the view's pin is chosen at slow and fast, and sits 3 ps from sign-off's pick at
-typical. The fast rows meet the 5 ps only once the fast SPEF is extracted at 0.88. That fix is
-in the parasitics lines of ``finish.tcl`` and ``extract.tcl`` and has not been made. Until then
-the fast SPEF view, the fast Liberty view and the ECO stage's fast corner all use the lower
-capacitance.
+typical. The fast rows meet the 5 ps only once the fast SPEF is extracted at 0.88. That fix was
+made afterwards in ``finish.tcl`` and ``extract.tcl`` (761fdf8), which now extract once and scale
+to 1.12 and 0.88 from nominal.
+
+Views of the signing run of b06e0d3
+-----------------------------------
+
+The same ``view_timing.tcl`` was run again, unchanged, on the views that ``make signoff`` wrote in
+the clean-checkout run of b06e0d3 (``zenith_sar.v``, ``zenith_sar_func.sdc``,
+``zenith_sar_shift.sdc`` and the two SPEF views of that run, with sign-off's own typical SPEF of
+the same run). The sign-off figures are from that run's ``report.json``. Every row agrees within
+1 ps.
+
+.. list-table:: Worst slack of the views against sign-off, run of b06e0d3
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, sign-off (ns)
+     - Setup, view (ns)
+     - Hold, sign-off (ns)
+     - Hold, view (ns)
+   * - func
+     - slow
+     - 0.102632
+     - 0.102629
+     - 0.171148
+     - 0.171149
+   * - func
+     - typical
+     - 2.659803
+     - 2.659120
+     - 0.121359
+     - 0.121359
+   * - func
+     - fast
+     - 3.566467
+     - 3.566881
+     - 0.049933
+     - 0.049933
+   * - shift
+     - slow
+     - 22.775476
+     - 22.774862
+     - 0.171194
+     - 0.171195
+   * - shift
+     - typical
+     - 24.376803
+     - 24.376120
+     - 0.121277
+     - 0.121277
+   * - shift
+     - fast
+     - 25.283470
+     - 25.283882
+     - 0.049922
+     - 0.049922
 
 Liberty views
 =============
