@@ -53,7 +53,8 @@ define back_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $(notdir $@)"; fi
 endef
 
-BACK_CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/cts.tcl
+BACK_CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/cts.tcl \
+  $(BACK_DIR)/scripts/clock_procs.tcl $(BACK_DIR)/scripts/clock_trim.tcl
 BACK_GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/global_route.tcl
 BACK_ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/route.tcl
 BACK_EXTRACT_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/extract.tcl
@@ -90,9 +91,10 @@ $(FLOW_STAMPS)/finish.sha: $(BACK_FINISH_INPUTS) flow-stamp-force
 $(FLOW_STAMPS)/views.sha: $(BACK_VIEW_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_VIEW_INPUTS),)
 
-# clock trees, then repair
+# clock trees, then repair, then the trim of gated branches and port registers in a session of their own
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(call RUN_STAGE,cts,4_cts)
+	$(call RUN_STAGE,clock_trim,4_2_clock_trim)
 
 # global route with repair and antennas
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
 open_stage $results/3_place.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -31,10 +32,6 @@ proc clear_of_macros {x y} {
     }
   }
   return [list $x $y]
-}
-
-proc is_buffer {inst} {
-  return [get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]
 }
 
 proc loads_through_buffers {net} {
@@ -328,47 +325,6 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer Metal4
 
-# nets of the tree below a root
-proc tree_nets {root} {
-  if {[info exists ::tree($root)]} {
-    return $::tree($root)
-  }
-  set found {}
-  set pending [list [$::block findNet $root]]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_buffer $inst]} {
-        lappend pending [[$inst getFirstOutput] getNet]
-      }
-    }
-  }
-  set ::tree($root) $found
-  return $found
-}
-
-proc late_arrival {iterm} {
-  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
-}
-
-proc mean_arrival {iterms} {
-  set total 0.0
-  foreach iterm $iterms {
-    set total [expr {$total + [late_arrival $iterm]}]
-  }
-  return [expr {$total / [llength $iterms]}]
-}
-
-# The timer is brought up to date after each change, because the pin queries below read stale state
-# and can crash otherwise.
-proc refresh_timing {} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
-
 # The pin joins the tree net that passes nearby with room for one more load, and whose nearest load
 # arrives closest to the wanted time. With early set, nets that arrive later than the wanted time count only
 # when no other net does, and then the earliest of them is taken. The reach doubles until a net is found.
@@ -423,32 +379,14 @@ proc hang_on_tree {iterm root wanted {early 0}} {
   return [$best getName]
 }
 
-# A buffer is put in front of the pin, beside it, and the buffer's input is returned.
-proc pad_pin {iterm} {
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  set master [[ord::get_db] findMaster [lindex $::env(BACK_TREE_BUFFERS) 0]]
-  set buffer [odb::dbInst_create $::block $master clock_pad_$::tree_buffers]
-  set branch [odb::dbNet_create $::block clock_pad_net_$::tree_buffers]
-  incr ::tree_buffers
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $iterm disconnect
-  $iterm connect $branch
-  [$buffer findITerm X] connect $branch
-  [$buffer findITerm A] connect $net
-  refresh_timing
-  return [$buffer findITerm A]
-}
-
 # A branch of the given depth is hung on the latest nearby net that reaches it no later than the target,
 # and buffers are put in front of it while that brings it nearer the target. A branch that still arrives
 # late, from the wire to it, is hung again earlier. The top pin and the error are returned.
 proc balance {iterm root target depth measure} {
-  set wanted [expr {$target - $depth}]
+  set wanted [expr {[current $target] - $depth}]
   for {set round 1} {$round <= 3} {incr round} {
     hang_on_tree $iterm $root $wanted 1
-    set error [expr {[eval $measure] - $target}]
+    set error [expr {[eval $measure] - [current $target]}]
     if {$error <= $::env(BACK_HANG_TOLERANCE)} {
       break
     }
@@ -458,58 +396,16 @@ proc balance {iterm root target depth measure} {
   }
   if {[$iterm getNet] eq "NULL"} {
     hang_on_tree $iterm $root $wanted 1
-    set error [expr {[eval $measure] - $target}]
+    set error [expr {[eval $measure] - [current $target]}]
   }
-  while {$error < -$::env(BACK_HANG_TOLERANCE)} {
-    set padded [pad_pin $iterm]
-    set padded_error [expr {[eval $measure] - $target}]
-    if {abs($padded_error) >= abs($error)} {
-      set buffer [$padded getInst]
-      set net [$padded getNet]
-      set branch [[$buffer findITerm X] getNet]
-      $iterm disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $branch
-      $iterm connect $net
-      refresh_timing
-      break
-    }
-    set iterm $padded
-    set error $padded_error
-  }
-  return [list $iterm $error]
-}
-
-# Supply pins are left out of the queries, on which the timer crashes.
-proc clock_pins {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [get_property [get_pins [$iterm getName]] is_clock]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-# The registers of a root's own tree, gated branches aside, give the target of a gate.
-proc register_clock_pins {root} {
-  set found {}
-  foreach net [tree_nets $root] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName]] is_register_clock]
-          && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
+  return [pad_while_early $iterm $measure $target]
 }
 
 refresh_timing
 
 # A branch's depth is measured from a first connection at the target itself, before it is balanced.
 proc hang_branch {iterm root target branch} {
-  hang_on_tree $iterm $root $target
+  hang_on_tree $iterm $root [current $target]
   set depth [expr {[mean_arrival $branch] - [late_arrival $iterm]}]
   $iterm disconnect
   refresh_timing
@@ -595,11 +491,11 @@ $mouth setPlacementStatus PLACED
 [$mouth findITerm X] connect $mouth_net
 $channel_top connect $mouth_net
 refresh_timing
-set target [mean_arrival [register_clock_pins clk_core]]
+set target [list mean_arrival [register_clock_pins clk_core]]
 lassign [hang_branch [$mouth findITerm A] clk_core $target $channel_registers] net depth
 array unset ::tree
 puts [format "channel: %d sinks (%d registers) on their own tree from %s, %.3f ns deep, at %.3f ns against %.3f ns" \
-  [llength $channel_sinks] [llength $channel_registers] $net $depth [mean_arrival $channel_registers] $target]
+  [llength $channel_sinks] [llength $channel_registers] $net $depth [mean_arrival $channel_registers] [current $target]]
 
 # clock gates
 # A gate joins the tree where its own latency and its branch's bring its registers to the mean arrival of
@@ -610,11 +506,11 @@ foreach entry $detached {
   if {[$inst findITerm GCLK] eq "NULL"} {
     continue
   }
-  set target [mean_arrival [register_clock_pins $root]]
+  set target [list mean_arrival [register_clock_pins $root]]
   set branch [register_clock_pins [[[$inst findITerm GCLK] getNet] getName]]
   lassign [hang_branch $iterm $root $target $branch] net depth
   puts [format "clock gate %s on %s: branch %.3f ns, registers at %.3f ns against %.3f ns" [$inst getName] $net \
-    $depth [mean_arrival $branch] $target]
+    $depth [mean_arrival $branch] [current $target]]
 }
 
 # port registers
@@ -679,23 +575,24 @@ foreach {interface pattern} $interfaces {
   }
 
   set mean [mean_arrival [register_clock_pins $root]]
-  set target $mean
   foreach iterm [concat $branch $apart] {
     $iterm disconnect
   }
   refresh_timing
+  set others [register_clock_pins $root]
+  set target [expr {[llength $others] > 0 ? [list mean_arrival $others] : $mean}]
   set net "none"
   if {[llength $branch] > 0} {
     set top [build_tree $branch port_tree_$interface 2 [expr {$::env(BACK_CTS_CLUSTER_DIAMETER) * $dbu}]]
     refresh_timing
     lassign [hang_branch $top $root $target $branch] net depth
-    set target [mean_arrival $branch]
+    set target [list mean_arrival $branch]
   }
   foreach iterm $apart {
     balance $iterm $root $target 0.0 [list late_arrival $iterm]
   }
   puts [format "port registers of %s: %d on their own tree from %s and %d apart, at %.3f ns against %.3f ns" \
-    $interface [llength $branch] $net [llength $apart] [mean_arrival [concat $branch $apart]] $mean]
+    $interface [llength $branch] $net [llength $apart] [mean_arrival [concat $branch $apart]] [current $target]]
 
   # The next queries must see the new subtree. A stale list had left the AHB registers out of the fabric
   # mean, so the registers on the fabric root stayed 0.6 ns ahead of them.
@@ -865,4 +762,4 @@ report_checks -path_delay min -group_path_count 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-save_stage 4_cts
+save_stage 4_2_cts

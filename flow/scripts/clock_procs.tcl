@@ -1,0 +1,124 @@
+set pad_prefix clock_pad
+
+proc is_buffer {inst} {
+  return [get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]
+}
+
+# nets of the tree below a root
+proc tree_nets {root} {
+  if {[info exists ::tree($root)]} {
+    return $::tree($root)
+  }
+  set found {}
+  set pending [list [$::block findNet $root]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  set ::tree($root) $found
+  return $found
+}
+
+proc late_arrival {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [late_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# The timer is brought up to date after each change, because the pin queries below read stale state
+# and can crash otherwise.
+proc refresh_timing {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# A buffer is put in front of the pin, beside it, and the buffer's input is returned.
+proc pad_pin {iterm} {
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set master [[ord::get_db] findMaster [lindex $::env(BACK_TREE_BUFFERS) 0]]
+  set buffer [odb::dbInst_create $::block $master ${::pad_prefix}_$::tree_buffers]
+  set branch [odb::dbNet_create $::block ${::pad_prefix}_net_$::tree_buffers]
+  incr ::tree_buffers
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $branch
+  [$buffer findITerm X] connect $branch
+  [$buffer findITerm A] connect $net
+  refresh_timing
+  return [$buffer findITerm A]
+}
+
+# A target is a time, or a command that gives the mean arrival of other registers. The command is read
+# again after each change, because a branch hung on an upper net loads it and moves the registers below.
+proc current {target} {
+  if {[string is double -strict $target]} {
+    return $target
+  }
+  return [eval $target]
+}
+
+# Buffers are put in front of an early pin while each brings it nearer the target. The top pin, the
+# error and the number of buffers kept are returned.
+proc pad_while_early {iterm measure target} {
+  set error [expr {[eval $measure] - [current $target]}]
+  set kept 0
+  while {$error < -$::env(BACK_HANG_TOLERANCE)} {
+    set padded [pad_pin $iterm]
+    set padded_error [expr {[eval $measure] - [current $target]}]
+    if {abs($padded_error) >= abs($error)} {
+      set buffer [$padded getInst]
+      set net [$padded getNet]
+      set branch [[$buffer findITerm X] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $branch
+      $iterm connect $net
+      refresh_timing
+      break
+    }
+    set iterm $padded
+    set error $padded_error
+    incr kept
+  }
+  return [list $iterm $error $kept]
+}
+
+# Supply pins are left out of the queries, on which the timer crashes.
+proc clock_pins {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [get_property [get_pins [$iterm getName]] is_clock]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# The registers of a root's own tree, gated branches aside, give the target of a gate.
+proc register_clock_pins {root} {
+  set found {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName]] is_register_clock]
+          && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}

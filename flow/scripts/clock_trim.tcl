@@ -1,0 +1,122 @@
+source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+# The tree stage's own timer read the utopia_tx port subtree 0.19 ns earlier than a new session on the
+# database it saved, and the extracted layout agreed with the new session. Gated branches and port
+# registers are therefore measured again here, in a session of their own, and an early one gets buffers
+# in front of it. Nothing is moved earlier, so a late one is only reported.
+open_stage $results/4_2_cts.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer Metal4
+set pad_prefix clock_trim
+set tree_buffers 0
+refresh_timing
+
+# The tree stage left its clock nets untouchable for the repairs, and they are so again at the end.
+set held {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+}
+
+set clock_roots {core clk_core fabric clk_fabric utopia_rx clk_utopia_rx utopia_tx clk_utopia_tx netref clk_netref}
+proc clock_of {iterm} {
+  return [lindex [get_full_name [get_property [get_pins [$iterm getName]] clocks]] 0]
+}
+
+# clock gates
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    continue
+  }
+  set input [$inst findITerm CLK]
+  set root [dict get $clock_roots [clock_of $input]]
+  set branch [register_clock_pins [[$gated getNet] getName]]
+  set target [list mean_arrival [register_clock_pins $root]]
+  lassign [pad_while_early $input [list mean_arrival $branch] $target] top error kept
+  puts [format "clock gate %s: %d buffers, registers at %.3f ns against %.3f ns" [$inst getName] $kept \
+    [mean_arrival $branch] [current $target]]
+  array unset ::tree
+}
+
+# port registers
+# The registers are found as the clock check finds them, from each interface's ports, and only those of
+# the interface's own clock are trimmed.
+foreach {interface pattern} {utopia_rx utopia_rx_* utopia_tx utopia_tx_* voice_rx voice_rx_* voice_tx voice_tx_* ahb ahb_*} {
+  set registers {}
+  foreach port [get_ports $pattern] {
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
+    }
+    foreach pin $ends {
+      foreach iterm [clock_pins [sta::sta_to_db_inst [get_cells -of_objects $pin]]] {
+        if {[get_property [get_pins [$iterm getName]] is_register_clock]} {
+          dict set registers [clock_of $iterm] [$iterm getName] $iterm
+        }
+      }
+    }
+  }
+  set clock ""
+  dict for {name found} $registers {
+    if {$clock eq "" || [dict size $found] > [dict size [dict get $registers $clock]]} {
+      set clock $name
+    }
+  }
+  set registers [dict values [dict get $registers $clock]]
+
+  set target [list mean_arrival $registers]
+  set padded 0
+  foreach iterm $registers {
+    incr padded [lindex [pad_while_early $iterm [list late_arrival $iterm] $target] 2]
+  }
+  set times [lmap iterm $registers {late_arrival $iterm}]
+  puts [format "port registers of %s: %d buffers, %.3f to %.3f ns about %.3f ns" $interface $padded \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [current $target]]
+}
+
+# The new buffers are legalized with every other cell fixed.
+set movable {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${pad_prefix}_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend movable $inst
+  }
+}
+detailed_placement
+foreach inst $movable {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+foreach net [$block getNets] {
+  if {[string match ${pad_prefix}_net_* [$net getName]]} {
+    lappend held $net
+  }
+}
+foreach net $held {
+  $net setDoNotTouch 1
+}
+refresh_timing
+
+# results
+foreach clock {core fabric utopia_rx utopia_tx netref} {
+  set times {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {$clock in [get_full_name [get_property $pin clocks]]
+        && [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm GCLK] eq "NULL"} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  puts [format "%s registers %.3f to %.3f ns" $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage 4_cts
