@@ -26,6 +26,8 @@ export BACK_HOLD_MARGIN = 0.05
 # The ECO routes every net of a macro pin again after its hold repair, and an SRAM data input
 # repaired to +0.05 ns came out at -0.009 ns once routed again.
 export BACK_ECO_HOLD_MARGIN = 0.08
+export BACK_ECO_LONG_BUFFER = sg13g2_buf_8
+export BACK_ECO_REACH = 150
 export BACK_REPAIR_PASSES = 50
 export BACK_SLEW_MARGIN = 40
 export BACK_CAP_MARGIN = 40
@@ -85,7 +87,7 @@ $(FLOW_STAMPS)/route.sha: $(BACK_ROUTE_INPUTS) flow-stamp-force
 $(FLOW_STAMPS)/extract.sha: $(BACK_EXTRACT_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_EXTRACT_INPUTS),)
 $(FLOW_STAMPS)/eco.sha: $(BACK_ECO_INPUTS) flow-stamp-force
-	$(call back_stamp,$(BACK_ECO_INPUTS),$(BACK_ROUTE_SETTINGS) BACK_ECO_HOLD_MARGIN=$(BACK_ECO_HOLD_MARGIN))
+	$(call back_stamp,$(BACK_ECO_INPUTS),$(BACK_ROUTE_SETTINGS) BACK_ECO_HOLD_MARGIN=$(BACK_ECO_HOLD_MARGIN) BACK_ECO_LONG_BUFFER=$(BACK_ECO_LONG_BUFFER) BACK_ECO_REACH=$(BACK_ECO_REACH))
 $(FLOW_STAMPS)/finish.sha: $(BACK_FINISH_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_FINISH_INPUTS),)
 $(FLOW_STAMPS)/views.sha: $(BACK_VIEW_INPUTS) flow-stamp-force

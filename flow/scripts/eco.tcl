@@ -40,6 +40,56 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# long routes
+# The detailed router can detour a net far beyond its global route, where the repair saw it. One net of
+# a nand2_2, 900 um long, was routed at 0.59 pF, three times its global route, and reached a 3.2 ns edge
+# against the 2.5 ns limit of its load. Each net over its slew or capacitance limit in the extracted
+# layout gets a strong buffer beside its driver, which takes over the loads beyond the reach.
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set violations [utl::redirectStringEnd]
+set long_nets {}
+foreach line [split $violations "\n"] {
+  if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      dict set long_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+}
+set eco_buffers 0
+foreach name [dict keys $long_nets] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    utl::error FLW 63 "net $name over its limit has no cell driver"
+  }
+  lassign [$driver getAvgXY] found x y
+  set far {}
+  set all {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    lappend all [$iterm getName]
+    if {abs($load_x - $x) + abs($load_y - $y) > $::env(BACK_ECO_REACH) * [$block getDbUnitsPerMicron]} {
+      lappend far [$iterm getName]
+    }
+  }
+  if {[llength $far] == 0} {
+    set far $all
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(BACK_ECO_LONG_BUFFER) -net $name -load_pins [get_pins $far] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_long_$eco_buffers -net_name eco_long_net_$eco_buffers
+  puts [format "long net %s: %s given a %s for %d of %d loads" $name [[$driver getInst] getName] \
+    $::env(BACK_ECO_LONG_BUFFER) [llength $far] [llength $all]]
+  incr eco_buffers
+}
+puts "long nets given a buffer: $eco_buffers"
+
 # Nets that a repair changes lose their extracted parasitics and have no estimate here (EST-0027): a
 # repair_design at this point left a buffer driving 290 fF with a 1.8 ns edge, and an estimate from the
 # placement cannot be mixed with the extracted values (EST-0104). Slew and capacitance are therefore
