@@ -1145,6 +1145,14 @@ fed from a buffer in the gap between the upper row's macros, because routes from
 across the rows go around the macros. Reset and scan enable are buffered as trees at fanout 8,
 like the clocks.
 
+A gated branch or a port subtree is hung where its registers meet the mean arrival of the other
+registers of its clock, and that mean is measured again after each buffer is added, because a
+branch hung on an upper net loads that net and delays everything below it. After timing repair,
+the tree is measured once more in a session of its own on the saved database. A gated branch
+or port register that arrives more than 50 ps early there gets buffers in front of it. The
+tree stage's own timer cannot be trusted for this, because it read a slew of 0 at a buffer
+that had been connected to a clock port's net, and with it a port subtree 0.19 ns early.
+
 Verification
 ============
 

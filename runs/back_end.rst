@@ -522,3 +522,106 @@ balanced against placement estimates, and the narrower die moved the result by a
 the core tree and 0.5 ns of utopia_tx insertion. The cause was not analysed in this session and no
 repair was tried; both misses stand in signoff/pending. Setup keeps +0.103 ns and hold +0.050 ns
 at the fast corner, after the uncertainties of the specification and on sign-off's own extraction.
+
+Clock misses of b06e0d3: cause and repair
+=========================================
+
+The two misses of the b06e0d3 run were traced on its own database, with the clock arrivals read
+from its extracted layout and, for the tree stage, from a placement estimate of ``4_cts.odb`` in a
+session of its own.
+
+Core skew. The early end was the 450 registers behind the ``tx_packer`` clock gate, at 1.70 to
+1.81 ns against 1.95 to 2.15 ns for most of the core. The tree stage had balanced the gate against
+the core mean of that moment (2.156 ns in its log), then hung it on the middle net of the trunk with
+three buffers in front. The 700 um of wire from the trunk to the gate loaded the trunk, and the mean
+of the other registers moved to 2.348 ns before the next step. The branch was left 0.2 ns early in
+the estimate and 0.25 ns early once extracted. Every balancing step now takes its target as a
+command that is read again after each buffer (the mean of the other registers), and the gate now
+hangs on the builder's root net.
+
+utopia_tx port window. ``utopia_tx_soc`` lies 153 um from the nearest pin of its interface, so it is
+balanced on its own beside the port subtree of the other 22 registers. The tree stage's log had
+the subtree at 0.780 ns, equal to the register, but a new session on the saved database read it at
+0.958 ns and the extracted layout at 0.947 ns. A probe in the tree stage showed the cause:
+
+.. code-block:: text
+
+   probe before_trim      input port_tree_utopia_tx_710/A arr 0.319 slew 0.000 net clk_utopia_tx
+   probe before_trim      input clock_pad_713/A arr 0.323 slew 0.434 net clk_utopia_tx
+
+Both pins are loads of the port net ``clk_utopia_tx``. The subtree's top buffer, connected to that
+net by the stage, kept a slew of 0 in the stage's own timer, and so a delay of 0.09 ns where a new
+session computes 0.27 ns. The cause inside the timer was not found. Connecting loads to a port net
+in a new session, and creating new nets there, updated slews and arrivals correctly. The tree stage
+therefore ends by saving ``4_2_cts.odb``, and a new script, ``clock_trim.tcl``, opens it in a session
+of its own, pads every gated branch and port register that is more than 50 ps early, legalizes only
+the new buffers and saves ``4_cts.odb``. On the b06e0d3 placement it gave:
+
+.. code-block:: text
+
+   clock gate u_tx_packer.u_stage_gate.u_cell: 1 buffers, registers at 2.443 ns against 2.360 ns
+   port registers of utopia_tx: 2 buffers, 0.958 to 1.029 ns about 0.969 ns
+
+A global-route estimate of that tree read the core at 2.124 to 2.524 ns and ``utopia_tx_soc`` 79 ps
+after its port mean, before the run below.
+
+make signoff from a clean clone of 67b6a09
+==========================================
+
+A clean clone of 67b6a09 beside the lock ran ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=12`` in 91 minutes. Its tree stage and trim gave the lines above to the digit. The
+project's clock check passed:
+
+.. code-block:: text
+
+   core        6586 registers  8 macro pins: arrival 1.917 to 2.390 ns, registers alone 1.917 to 2.390 ns
+   PASS core skew 0.473 ns within 0.6 ns
+   utopia_tx    23 port registers, mean arrival 0.954 ns, farthest u_utopia_tx_port.utopia_tx_soc$_DFF_PN0_/CLK
+   PASS utopia_tx port registers within 0.058 ns of their mean (150 ps)
+   voice_tx     37 port registers, mean arrival 2.088 ns, farthest u_voice_tx_port.voice_tx_room\[1\]$_DFF_PN0_/CLK
+   PASS voice_tx port registers within 0.144 ns of their mean (150 ps)
+
+The command failed on one net:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 298 s
+         fail slew/func/slow_1p08V_125C: 4 pins over; worst _39543_/B1 3.181 ns (at most 2.507), ANTENNA_53/A 3.181 ns (at most 2.507)
+   SIGNOFF FAIL zenith_sar (not signed off): 28 passed; failed: electrical
+
+Net ``_10947_`` runs from a ``sg13g2_nand2_2`` at (1073.8, 839.2) to an ``sg13g2_o21ai_1`` at
+(1440.5, 302.4), about 900 um. It had this shape since placement in both runs. In the b06e0d3 run
+it was extracted at 0.191 pF (slow corner), and here at 0.585 pF in the routed layout before the
+ECO, so the
+detailed router took it about three times its global route, after the global-route repair had
+passed it. The ECO now reads the nets over their slew or capacitance limit from the extracted
+layout and gives each a ``sg13g2_buf_8`` beside its driver, which takes the loads farther than
+150 um (4b28c0f). On the routed database of this run:
+
+.. code-block:: text
+
+   long net _10947_: _39542_ given a sg13g2_buf_8 for 2 of 3 loads
+   long nets given a buffer: 1
+
+.. list-table:: Routed database of the 67b6a09 run, ECO and finish again
+   :header-rows: 1
+
+   * - Check
+     - ECO of 67b6a09
+     - ECO with the long-net buffer
+   * - sign-off ``electrical``
+     - 17 of 19, 4 pins over
+     - 19 of 19
+   * - sign-off ``slack``
+     - 36 of 36
+     - 36 of 36
+   * - ``make check-clocks``
+     - all passed (core skew 0.473 ns)
+     - all passed (core skew 0.474 ns)
+
+The right-hand column was run with ``signoff run --only electrical,slack`` on the new final
+database, not with the whole command. The voice_tx port window passes by 6 ps. Its three
+registers away from the notch edge (``voice_tx_ready`` and ``voice_tx_room``) are 55 ps early
+in the trim's placement estimate and 144 ps early once extracted, because the port subtree gains
+more delay from extraction than the builder's leaves that drive them. The trim tried a buffer in
+front of the earliest, and took it out again because it overshot in the estimate.

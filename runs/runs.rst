@@ -220,3 +220,13 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - 0 (sign-off drc)
      - 47,275 placed
      - 822,268 (sign-off)
+   * - make signoff, clean clone beside the lock, tree trimmed in a session of its own (:doc:`back_end`)
+     - 67b6a09
+     - GDS, sign-off (electrical failed on one detoured net)
+     - +0.312 / 0.0 (sign-off)
+     - +22.690 (sign-off)
+     - +0.076 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 47,062 placed
+     - 818,648 (sign-off)
