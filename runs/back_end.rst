@@ -625,3 +625,56 @@ registers away from the notch edge (``voice_tx_ready`` and ``voice_tx_room``) ar
 in the trim's placement estimate and 144 ps early once extracted, because the port subtree gains
 more delay from extraction than the builder's leaves that drive them. The trim tried a buffer in
 front of the earliest, and took it out again because it overshot in the estimate.
+
+make signoff from a clean clone of 4b28c0f
+==========================================
+
+A clean clone of 4b28c0f beside the lock ran ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=12`` in 101 minutes, with the run of 67b6a09's last checks still on the machine for
+its first 25. Its ``4_cts.odb`` and ``5_route.odb`` were identical to those of the run of 67b6a09
+(same checksums), and the ECO buffered the same net:
+
+.. code-block:: text
+
+   long net _10947_: _39542_ given a sg13g2_buf_8 for 2 of 3 loads
+   PASS  electrical   19 of 19 items passed, 179 s
+   PASS  slack        36 of 36 items passed, 201 s
+   PASS  drc          3 of 3 items passed, 1728 s
+   SIGNOFF PASS zenith_sar: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   make signoff: SIGNOFF PASS and every own check passed
+
+.. list-table:: Clean-clone runs of b06e0d3 and 4b28c0f
+   :header-rows: 1
+
+   * - Figure
+     - b06e0d3
+     - 4b28c0f
+   * - core skew / insertion (``check-clocks``)
+     - 0.639 / 2.343 ns
+     - 0.474 / 2.390 ns
+   * - utopia_tx skew / insertion
+     - 0.492 / 1.250 ns
+     - 0.346 / 1.229 ns
+   * - port registers from their mean, worst interface
+     - 189 ps (utopia_tx)
+     - 144 ps (voice_tx)
+   * - setup, func, slow
+     - +0.103 ns
+     - +0.314 ns
+   * - hold, fast
+     - +0.050 ns
+     - +0.074 ns
+   * - worst slew / capacitance
+     - 0.537 ns / 274 fF
+     - 0.545 ns / 264 fF
+   * - placed cells, hold delay cells
+     - 47,275, 1,154
+     - 47,063, 925
+   * - electromigration, worst ratio
+     - 0.175
+     - 0.191
+
+Setup gained 0.21 ns and the hold buffers fell by a fifth. That fits the gated branch no longer
+arriving 0.25 ns early, but no path-by-path comparison was made. The margins kept are on top of the 3% setup and 50 ps
+hold uncertainty of the specification and the 5% derates, on sign-off's own extraction, so no
+further margin is taken. The voice_tx port window is the smallest margin of the run, 6 ps.

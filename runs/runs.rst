@@ -230,3 +230,13 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - 0 (sign-off drc)
      - 47,062 placed
      - 818,648 (sign-off)
+   * - make signoff, clean clone beside the lock, ECO buffers long nets (:doc:`back_end`)
+     - 4b28c0f
+     - GDS, sign-off (SIGNOFF PASS, every own check passed)
+     - +0.314 / 0.0 (sign-off)
+     - +22.691 (sign-off)
+     - +0.074 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 47,063 placed
+     - 818,683 (sign-off)

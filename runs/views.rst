@@ -256,6 +256,58 @@ the same run). The sign-off figures are from that run's ``report.json``. Every r
      - 0.049922
      - 0.049922
 
+Views of the signing run of 4b28c0f
+-----------------------------------
+
+The same sessions were run on the views of the clean-checkout run of 4b28c0f, against that
+run's ``report.json``. Every row agrees within 2 ps.
+
+.. list-table:: Worst slack of the views against sign-off, run of 4b28c0f
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, sign-off (ns)
+     - Setup, view (ns)
+     - Hold, sign-off (ns)
+     - Hold, view (ns)
+   * - func
+     - slow
+     - 0.313748
+     - 0.313745
+     - 0.179373
+     - 0.179374
+   * - func
+     - typical
+     - 2.611086
+     - 2.611122
+     - 0.117752
+     - 0.117752
+   * - func
+     - fast
+     - 3.538621
+     - 3.539157
+     - 0.074441
+     - 0.074441
+   * - shift
+     - slow
+     - 22.690671
+     - 22.689904
+     - 0.179340
+     - 0.179341
+   * - shift
+     - typical
+     - 24.328086
+     - 24.328122
+     - 0.117718
+     - 0.117718
+   * - shift
+     - fast
+     - 25.255623
+     - 25.256161
+     - 0.074469
+     - 0.074468
+
 Liberty views
 =============
 

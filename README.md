@@ -12,48 +12,45 @@ in IHP SG13G2 at a 120 MHz core clock, with eight SRAM macros. It is built with 
 <img src="runs/layout.png" width="480" alt="routed zenith_sar: the L outline with the DSP notch at the northeast, both cell FIFOs on the west edge, ring and pool SRAMs in two rows in the south arm">
 
 The picture is the routed layout of the final database of the clean-checkout `make signoff`
-run at b06e0d3: the notch for the DSP interface block at the northeast, the two cell FIFOs
+run at 4b28c0f: the notch for the DSP interface block at the northeast, the two cell FIFOs
 against the west edge with the UTOPIA pins between them, the four 512x64 SRAMs in two rows in
 the south arm with the datapath channel between them, and the context strip and CID map above.
 
 ## Targets and results
 
-`make signoff` was run from a clean clone of b06e0d3 placed beside the lock, on 8 threads for
-the flow and 12 jobs for the command (96 minutes in all). The command gave **SIGNOFF PASS**
-(29 checks passed, `lock` compared; frozen, rebuilt, levels, faults and record not applicable).
-The design is **not signed off**, because one own check failed: `check-clocks` read the core skew
-at 0.639 ns against 0.6 ns, and the utopia_tx port registers 189 ps from their mean against the
-150 ps that the plan sets (sign-off's own window for port registers, 300 ps, passed). Every other
-own check passed. Both misses stand in `signoff/pending`. There is one level, `zenith_sar`, so
-flat timing across a hierarchy does not apply. runs/back_end.rst and runs/runs.rst hold the
-records, and runs/signoff.csv the run's figures.
+`make signoff` was run from a clean clone of 4b28c0f placed beside the lock, on 8 threads for
+the flow and 12 jobs for the command (101 minutes in all). The command gave **SIGNOFF PASS**
+(29 checks passed, `lock` compared; frozen, rebuilt, levels, faults and record not applicable),
+and every own check passed, so the design is **signed off at 4b28c0f**. There is one level,
+`zenith_sar`, so flat timing across a hierarchy does not apply. runs/back_end.rst and
+runs/runs.rst hold the records, and runs/signoff.csv the run's figures.
 
 | Target | Result | Source |
 |---|---|---|
-| Function of requirement 1, self-checking bench | all 11 runs pass on the RTL, and on the synthesized and final netlists from four start states each | sign-off `bench` and `gatesim`, b06e0d3 |
-| Throughput, at most 64 core cycles per cell | rx 38, tx 53 | sign-off figures of `test=workload`, b06e0d3 |
-| Parser's last word to playout write, at most 9 cycles | 8 cycles | `make checks` in `make signoff`, b06e0d3 |
-| Requirement 5 run (clock stops under traffic, under 50,000 cycles) | passes on the RTL and on the final netlist | `test=clock_stop` in sign-off `bench` and `gatesim`, b06e0d3 |
-| Mutants (85% of 30, 70% of 20 in control) | 93.3% and 85%, survivors 2, 29, 94, 96, 97 (runs/mutants.rst) | sign-off `mutants`, b06e0d3 |
-| Coverage, 90% of lines and branches | 99.3% lines, 98.7% branches | sign-off `coverage`, b06e0d3 |
-| No control output unknown after reset (four-state) | passes | `make checks`, b06e0d3 |
-| Starting utilization 53% | 53.06% of the L core | `check-final-floorplan`, b06e0d3 |
-| Frozen outline, at most 3,396,790 um2 | met: 2,181.12 x 1,557.36 um, 3,396,790 um2 | sign-off `goals`, b06e0d3 |
-| Setup met in func and shift, slow corner with OCV | met: func +0.103 ns, shift +22.775 ns | sign-off `slack`, b06e0d3 |
-| Hold met, fast corner too | met: func and shift +0.050 ns at the fast corner | sign-off `slack`, b06e0d3 |
-| Recovery and removal on every reset pin, both corners | met (recovery +6.618 ns, removal +0.182 ns at the fast corner) | sign-off `slack`, b06e0d3 |
-| Skew within 0.6 ns per domain, insertion at most 2.7 ns | **core skew 0.639 ns, open** (insertion 2.343 ns); fabric 0.057 / 1.059, utopia_rx 0.198 / 0.690, utopia_tx 0.492 / 1.250, netref 0.003 / 0.266 | `check-clocks`, slow corner, extracted, b06e0d3 |
-| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers within 150 ps of their mean | budgets met; port registers within 25 to 87 ps of their mean, **utopia_tx 189 ps, open** | sign-off `sdc`, `slack`, `clocks`; `check-clocks`, b06e0d3 |
-| Slew, capacitance, fanout | met at every corner: worst slew 0.537 ns against 0.595 ns, worst capacitance 274 fF against 300 fF | sign-off `electrical`, b06e0d3 |
-| Static IR drop within 3% | 0.062% VSS, 0.058% VDD, fed at the block's 43 TopMetal1 pins of each supply as ideal sources, so an estimate of the block's own share | sign-off `ir`, b06e0d3 |
-| DC electromigration | met: worst 0.175 of the limit (VSS Metal1); via limits per via, as the process specification gives them (runs/electromigration.rst) | `check-em`, b06e0d3 |
-| No TopMetal2 shape (TM2.bR) | none in the GDS | `check-topmetal2`, b06e0d3 |
-| Scan chains shift on the final netlist | all 12 chains (6,856 flops) return their patterns | `check-scan`, b06e0d3 |
-| About 31,000 placed cells (corrected plan: about 46,000) | 47,275 placed (31,654 logic cells at synthesis, 6,856 flops, 6,062 tie cells, 1,154 hold delay cells, trees and repair buffers) | sign-off `size`; final database, b06e0d3 |
-| DRC, LVS, antennas, routing | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing`, b06e0d3 |
-| Equivalence and RTL comparison | pass | sign-off `equiv`, `rtl`, b06e0d3 |
-| Clock-domain crossings | every crossing with a listed scheme | sign-off `crossings`, b06e0d3 |
-| Power (typical corner, workload) | 55.5 mW | sign-off `power`, b06e0d3 |
+| Function of requirement 1, self-checking bench | all 12 runs pass on the RTL (the nine model-table cases share one), and on the synthesized and final netlists from four start states each | sign-off `bench` and `gatesim`, 4b28c0f |
+| Throughput, at most 64 core cycles per cell | rx 38, tx 53 | sign-off figures of `test=workload`, 4b28c0f |
+| Parser's last word to playout write, at most 9 cycles | 8 cycles | `make checks` in `make signoff`, 4b28c0f |
+| Requirement 5 run (clock stops under traffic, under 50,000 cycles) | passes on the RTL and on the final netlist | `test=clock_stop` in sign-off `bench` and `gatesim`, 4b28c0f |
+| Mutants (85% of 30, 70% of 20 in control) | 93.3% and 85%, survivors 2, 29, 94, 96, 97 (runs/mutants.rst) | sign-off `mutants`, 4b28c0f |
+| Coverage, 90% of lines and branches | 99.4% lines, 98.8% branches | sign-off `coverage`, 4b28c0f |
+| No control output unknown after reset (four-state) | passes | `make checks`, 4b28c0f |
+| Starting utilization 53% | 53.06% of the L core | `check-final-floorplan`, 4b28c0f |
+| Frozen outline, at most 3,396,790 um2 | met: 2,181.12 x 1,557.36 um, 3,396,789 um2 | sign-off `goals`, 4b28c0f |
+| Setup met in func and shift, slow corner with OCV | met: func +0.314 ns, shift +22.691 ns | sign-off `slack`, 4b28c0f |
+| Hold met, fast corner too | met: func +0.074 ns and shift +0.074 ns at the fast corner | sign-off `slack`, 4b28c0f |
+| Recovery and removal on every reset pin, both corners | met: recovery +4.138 ns (slow), removal +0.182 ns (fast) | sign-off `slack`, 4b28c0f |
+| Skew within 0.6 ns per domain, insertion at most 2.7 ns | met: core 0.474 / 2.390 ns, fabric 0.057 / 1.067, utopia_rx 0.204 / 0.698, utopia_tx 0.346 / 1.229, netref 0.003 / 0.265 | `check-clocks`, slow corner, extracted, 4b28c0f |
+| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers within 150 ps of their mean | budgets met; port registers within 23 ps (utopia_rx), 58 (utopia_tx), 101 (voice_rx), 144 (voice_tx) and 27 ps (AHB) of their mean | sign-off `sdc`, `slack`, `clocks`; `check-clocks`, 4b28c0f |
+| Slew, capacitance, fanout | met at every corner: worst slew 0.545 ns against 0.595 ns, worst capacitance 264 fF against 300 fF | sign-off `electrical`, 4b28c0f |
+| Static IR drop within 3% | 0.061% VSS, 0.043% VDD, fed at the block's 43 TopMetal1 pins of each supply as ideal sources, so an estimate of the block's own share | sign-off `ir`, 4b28c0f |
+| DC electromigration | met: worst 0.191 of the limit (VSS Metal1); via limits per via, as the process specification gives them (runs/electromigration.rst) | `check-em`, 4b28c0f |
+| No TopMetal2 shape (TM2.bR) | none in the GDS | `check-topmetal2`, 4b28c0f |
+| Scan chains shift on the final netlist | all 12 chains (6,856 flops) return their patterns | `check-scan`, 4b28c0f |
+| About 31,000 placed cells (corrected plan: about 46,000) | 47,063 placed (31,654 logic cells at synthesis, 6,856 flops, 6,062 tie cells, 925 hold delay cells, trees and repair buffers) | sign-off `size`; final database, 4b28c0f |
+| DRC, LVS, antennas, routing | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing`, 4b28c0f |
+| Equivalence and RTL comparison | pass | sign-off `equiv`, `rtl`, 4b28c0f |
+| Clock-domain crossings | every crossing with a listed scheme | sign-off `crossings`, 4b28c0f |
+| Power (typical corner, workload) | 55.6 mW | sign-off `power`, 4b28c0f |
 
 Pictures of the placed, clock-tree and routed stages of that run (`make pictures`) are in
 runs/placed.png, runs/clock_tree.png and runs/routed.png, and the global router's congestion
@@ -69,41 +66,48 @@ bounding box of 2,181.12 x 1,557.36 um (3,396,789 um2, sign-off's `die_area_um2`
 ## Release
 
 Release 1.0 is the configuration of doc/plan.rst, *Released configuration* (`VCC_COUNT` 2), built
-from b06e0d3, whose clean-checkout `make signoff` is the run above. It is not signed off: the
-command passes, and the project's clock check misses on core skew and on the utopia_tx port
-window.
+from 4b28c0f, whose clean-checkout `make signoff` is the run above: SIGNOFF PASS, and every own
+check passed. The hand-off views of `make views` (GDS, LEF, Liberty at the slow and fast corners,
+netlist, SPEF at both corners, func and shift SDC) come from that run. Its SDC views were read
+alone in new OpenSTA sessions and gave sign-off's worst setup and hold slack within 2 ps at the
+slow, typical and fast corners (runs/views.rst).
 
 ## Status
 
-Closed since the run of b6bfbd5 (runs/back_end.rst): the outline goal, slew and capacitance (the estimates now use
-layer values fitted to sign-off's extraction, and the ring write registers stand at their banks'
-pins), the fabric skew (0.604 ns before, 0.068 ns now), the third-VCC release write that the
-protocol models found (`make model` passes; `make bench-vcc` runs the bench at `VCC_COUNT` 3 and
-4, all 30 runs pass), the random start of the reset runs, the reading of the via current limits,
-the SDC views (written from the final database; they agree with sign-off within 3 ps at the slow
-and typical corners on the run of b6bfbd5, runs/views.rst) and the stage pictures. Open:
+Closed since the run of b06e0d3 (runs/back_end.rst): the core skew (0.639 ns before, 0.474 ns
+now) and the utopia_tx port window (189 ps before, 58 ps now). The tree stage had balanced the
+tx_packer gate against a core mean that its own hanging then moved, and its timer read a slew of
+0 at the top of the utopia_tx port subtree. Targets are now read again after each change, and
+gated branches and port registers are trimmed in a session of their own. A net that the detailed
+router took three times its global route (3.18 ns edge in the run of 67b6a09) now gets a strong
+buffer in the ECO. The nine cases of the protocol models' table are bench tests under their own
+names. Open:
 
-- Core skew 0.639 ns against 0.6 ns, and the utopia_tx port registers 189 ps from their mean
-  against 150 ps (`make check-clocks` on the run of b06e0d3). The run of 1c938a6, whose die was
-  one site wider, met both (0.442 ns, 139 ps): the tree stage balances against placement
-  estimates, and one site of outline moved its result by 0.2 ns. The utopia_tx insertion rose
-  from 0.746 to 1.250 ns. Not yet analysed or repaired; no trial has been made.
+- The voice_tx port registers pass their 150 ps window by 6 ps (144 ps). The three registers
+  away from the notch edge are 55 ps early in the trim's placement estimate and 144 ps once
+  extracted; the trim does not see the difference (runs/back_end.rst).
+- The tree stage's own timer read a slew of 0 at one buffer input on a clock port's net. Its
+  cause was not found. The trim in a new session covers gated branches and port registers, but
+  the other steps of the tree stage still balance with that timer.
 - The bench case `release_write_waits_for_port` passes on the RTL before the fix as well as after
-  it: the bench keeps the context port busy for at most 4 cycles, and the fault needs about 6.
-  With release writes forced to wait 6 cycles in a private copy, the case failed on the frozen
-  RTL and passed on the fixed one (doc/plan.rst, *Verification*). Nine cases named in
-  doc/models.rst's table are not bench runs of their own.
+  it. Two searches for a port sequence that keeps the context port busy long enough found none
+  (the release write waited at most 5 cycles, and the fault needs 7). With release writes forced
+  to wait in a private copy, the case failed on the frozen RTL and passed on the fixed one
+  (doc/models.rst).
+- Two cases of the protocol models' table do not reach their cycle relation in the bench:
+  header_after_abort for a header of another VCC, and pool_free_meets_allocate below
+  `VCC_COUNT` 4 (doc/models.rst).
 - The models check only a third VCC, which carries other channels' packets, and the drain
   property only with two VCCs (doc/models.rst).
-- Mutants: five survive. 2, 29 and 97 survive at `VCC_COUNT` 4 too, 94 is held off by the issue
-  hold after a last payload, and 96 needs five busy port cycles in a row where the bench reaches
-  four (runs/mutants.rst).
-- Size: 46,926 placed cells against the first plan's 31,000. The kit's flops all have a reset
+- Mutants: five survive. 2, 29 and 97 survive at `VCC_COUNT` 4 too, 94 is held off by the hold
+  after a last payload, and 96 needs five busy port cycles in a row where the bench reaches four
+  (runs/mutants.rst).
+- Size: 47,063 placed cells against the first plan's 31,000. The kit's flops all have a reset
   pin, so each unreset flop gets its own tie cell, and the trees, repair and hold buffers follow.
 - The IR drop figure rests on ideal sources at the block's TopMetal1 pins; the chip's own grid
   and bumps are not modelled, so it is the block's share only.
-- The fast-corner SDC view agreed with sign-off only after the extraction fix (761fdf8); that was
-  shown on a corrected extraction of the b6bfbd5 layout, not on a run of the current flow.
+- The Liberty views count one clock-port driver into every clock-to-output arc, 82 ps at slow and
+  34 ps at fast on `voice_rx_valid`, which is optimistic for hold at the chip (runs/views.rst).
 - Yosys's slang front end dropped a conditional write through a variable part-select in the
   playout writer. The write now uses constant selects, and the mutant check runs every bench
   run on the RTL as Yosys reads it; no check covers this class of construct as such.
@@ -148,7 +152,7 @@ pin sides and order, macro orientation, chains and layers on the final database)
 layout), `check-topmetal2` (no TopMetal2 shape in the GDS, so the kit's TM2.bR holds),
 `check-scan` (a pattern shifted through every chain of the final netlist) and `check-em` (DC
 electromigration of the grid from the sign-off IR currents). It fails unless the command prints
-SIGNOFF PASS and every own check passes. The run of b06e0d3 took 96 minutes in all, about an
+SIGNOFF PASS and every own check passes. The run of 4b28c0f took 101 minutes in all, about an
 hour of it for the flow on 8 threads. `make signoff SIGNOFF_FLAGS=--record` also writes the
 run's figures to runs/signoff.csv.
 
@@ -167,4 +171,5 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`,
 `views` run the flow stages, each again only when the content of its inputs or the values of
 its settings change; `make pictures` and `make congestion` draw the stage pictures and the
 global-route congestion excerpt; `make model` runs the protocol models and `make bench-vcc` the
-bench at `VCC_COUNT` 3 and 4 (both outside CI); `make bench` runs the bench alone.
+bench at `VCC_COUNT` 3 and 4 (both outside CI; the last `make bench-vcc` passed all 32 runs, on
+the bench changes that became a1f6b36, runs/mutants.rst); `make bench` runs the bench alone.
