@@ -22,7 +22,7 @@ export BACK_PORT_REACH = 150
 export BACK_LEAF_WINDOW = 0.15
 export BACK_SINK_REACH = 150
 # A register more than this ahead of its clock's mean after the tree stage gets buffers of its own, in ns.
-export BACK_EARLY_REGISTER = 0.25
+export BACK_EARLY_REGISTER = 0.15
 
 # timing repair, after the tree and on global routes
 export BACK_SETUP_MARGIN = 0.3

@@ -949,10 +949,12 @@ foreach root {clk_fabric clk_utopia_rx clk_utopia_tx} {
 # far sinks
 # A register hung straight on an upper branch can lie across a macro row from the branch's driver. One
 # such register was 570 um from its buffer and saw a 410 ps clock edge at the typical corner. A register
-# farther than the reach from its driver gets a leaf buffer of its own beside it.
+# farther than the reach from its driver gets a leaf buffer of its own beside it. The trees below the gates
+# count too: the builder left the leaves of one gate's 25 registers 600 to 740 um from their buffers,
+# with edges of up to 227 ps at the typical corner on the placement's estimate.
 set far {}
 foreach root {clk_core clk_fabric clk_utopia_rx clk_utopia_tx clk_netref} {
-  foreach net [tree_nets $root] {
+  foreach net [clock_nets [list $root]] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       continue
