@@ -28,11 +28,24 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $repo
 # The margins are wide here, because the nets from the SRAM read registers in the channels extracted at
 # twice their global-route capacitance (0.6 against 0.3 pF), and broke the slew and capacitance limits
 # after routing while they met them here with the placement margins.
+# An incremental route reroutes only the nets that moved, and it stopped with GRT-0232 (congestion too
+# high) after the repair on a placement whose first route had needed 13 of its 30 extra passes. The nets
+# are then all routed again, with the passes of the first route; overflow there still stops the stage.
+proc end_incremental {report} {
+  if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    puts "incremental global route stopped ($message); every net is routed again"
+    if {[catch {global_route -congestion_iterations 30 -congestion_report_file $report} message]} {
+      save_stage 5_1_grt_failed
+      utl::error FLW 61 "global route after repair: $message"
+    }
+  }
+}
+
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(BACK_SLEW_MARGIN) -cap_margin $::env(BACK_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+end_incremental $reports/5_1_congestion_design.rpt
 
 # Setup is repaired in the func reading that sign-off times, with scan_en held at 0. Hold waits for the
 # extracted parasitics of the routed layout (eco.tcl): here every hold buffer rerouted its nets globally,
@@ -44,7 +57,7 @@ repair_timing -setup -setup_margin $::env(BACK_SETUP_MARGIN) -max_passes $::env(
 read_constraints
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+end_incremental $reports/5_1_congestion_timing.rpt
 
 # The tree stage set the clock nets dont_touch against the timing repairs. Diodes must reach them as
 # well, so the mark is cleared here.
