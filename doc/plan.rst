@@ -1323,17 +1323,14 @@ for a whole shift period (40 ns) before and after each capture edge.
 Every gate is placed at the centre of its registers once they are placed, so that its output net
 stays short. The tree builder gives every gated net a tree of its own, a root buffer at least,
 because the gate is made in one size and its edge on 8 registers reached 650 ps at the typical
-corner, against the 150 ps allowed at register clock pins. The gates of typical depth (within
-the leaf window of 0.15 ns above the median of their clock's gates) are then split by place into
-regions of at most 24, and each region gets a small tree of its own (leaf buffers of 8 gates
-within 150 um, fanout 4 above), hung as one branch where its registers meet the mean arrival of
-the clock's ungated registers; the core clock's gate trees hang below the trunk's tap. Hung one
-by one on the register tree, 399 gates had needed 240 copies of its buffers, which loaded its
-upper levels and moved half its leaves off the mean. A region of 8 gates or fewer, a deeper
-gate and a gate whose registers come more than the leaf window late on its gate tree are hung
-on their own, on the nearby net that reaches them closest to the mean less the gate's depth, and
-never later (a shallow clock with no net early enough takes its earliest net); the core trunk is
-left out. The gates of a net that they overload go in groups behind copies of its buffer. The trim
+corner, against the 150 ps allowed at register clock pins. Each gate is then hung on its clock's
+tree, on the nearby net that reaches it closest to the mean arrival of the clock's registers
+less the gate's depth, and never later (a shallow clock with no net early enough gives its
+earliest net); the core trunk is left out. The gates of a net that they overload go in groups
+behind copies of its buffer. Small trees of their own for the gates of a region were tried and
+dropped: once extracted, their long upper wires left the gated registers up to 0.7 ns behind the
+ungated ones (runs/back_end.rst, *Gate trees*). A leaf of ungated registers that the gates' copies
+left more than 0.15 ns early gets buffers in front of its driver, in rounds. The trim
 session pads, in rounds, any
 gate whose registers arrive more than 50 ps early and any register more than 0.15 ns ahead of
 its clock's mean, and a late one is reported. The skew and insertion limits apply to gated

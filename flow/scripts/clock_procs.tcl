@@ -134,3 +134,56 @@ proc register_clock_pins {root} {
   }
   return $found
 }
+
+# mean arrival of the ungated registers of each root of the entries
+proc root_means {gates} {
+  set means {}
+  foreach entry $gates {
+    set root [lindex $entry 2]
+    if {![dict exists $means $root]} {
+      dict set means $root [mean_arrival [register_clock_pins $root]]
+    }
+  }
+  return $means
+}
+
+# Early entries get one buffer each in a round; the timer is brought up to date once for all, and a buffer
+# that left its entry farther from the mean than before is taken out again. The result is the number of
+# buffers kept.
+proc pad_in_rounds {entries label limit} {
+  set kept 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set means [root_means $entries]
+    set padded {}
+    foreach entry $entries {
+      lassign $entry inst input root branch
+      set error [expr {[mean_arrival $branch] - [dict get $means $root]}]
+      if {$error < -$limit} {
+        lappend padded [list $entry $error [pad_pin $input 0]]
+      }
+    }
+    if {[llength $padded] == 0} {
+      break
+    }
+    refresh_timing
+    set undone 0
+    foreach pad $padded {
+      lassign $pad entry error top
+      lassign $entry inst input root branch
+      if {abs([mean_arrival $branch] - [dict get $means $root]) >= abs($error)} {
+        unpad_pin $input $top
+        incr undone
+      }
+    }
+    if {$undone > 0} {
+      refresh_timing
+    }
+    incr kept [expr {[llength $padded] - $undone}]
+    puts [format "%s, round %d: %d padded, %d of them taken out again" $label $round [llength $padded] $undone]
+    array unset ::tree
+    if {$undone == [llength $padded]} {
+      break
+    }
+  }
+  return $kept
+}

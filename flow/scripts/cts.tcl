@@ -496,13 +496,11 @@ puts [format "channel: %d sinks (%d registers) on their own tree from %s, %.3f n
   [llength $channel_sinks] [llength $channel_registers] $net $depth [mean_arrival $channel_registers] [current $target]]
 
 # clock gates
-# A gate's registers arrive its depth after its clock pin: its own delay and its subtree's. Hung one by one
-# on the nets of the register tree, 399 gates took 240 copies of tree buffers; the copies loaded the upper
-# levels and left half the ungated leaves 0.3 ns off the mean. The gates of typical depth therefore get
-# trees of their own, one for each region of at most BACK_GATE_REGION gates, and each such tree is hung as
-# one branch where its registers meet the mean arrival of the clock's ungated registers. A gate deeper than
-# the typical depth by more than the leaf window is hung on its own, on the latest nearby net that reaches
-# its registers no later than that mean. The trim session pads gates left early.
+# A gate's registers arrive its depth after its clock pin, its own delay and its subtree's. Each gate joins
+# the nearby net of its clock's tree whose loads arrive closest to the mean arrival of the clock's other
+# registers less that depth, and no later. Arrivals are read once for all gates and once after, because
+# balancing several hundred gates one at a time, with the timer brought up to date after each move, would
+# take hours. The trim session pads gates left early.
 # Each gate is first put on the leaf net nearest to it, so that its depth can be read.
 set gates {}
 set leaves {}
@@ -539,95 +537,9 @@ foreach entry $detached {
 }
 refresh_timing
 
-# depth of each gate, and the typical depth of each clock's gates (the median)
-set measured {}
-set depths {}
-foreach entry $gates {
-  lassign $entry iterm root branch
-  set depth [expr {[mean_arrival $branch] - [late_arrival $iterm]}]
-  lappend measured [list {*}$entry $depth]
-  dict lappend depths $root $depth
-}
-set typical {}
-dict for {root found} $depths {
-  set sorted [lsort -real $found]
-  dict set typical $root [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-set grouped {}
-set single {}
-foreach entry $measured {
-  lassign $entry iterm root branch depth
-  $iterm disconnect
-  if {$depth > [dict get $typical $root] + $::env(BACK_LEAF_WINDOW)} {
-    lappend single $entry
-  } else {
-    dict lappend grouped $root $entry
-  }
-}
-refresh_timing
-
-# The core clock's gate trees hang below the trunk's tap: gates hung on the trunk had loaded it and come
-# 2 ns early.
-proc gate_tree_root {root} {
-  return [expr {$root eq "clk_core" ? $::tap_net : $root}]
-}
-set gate_trees 0
-dict for {root entries} $grouped {
-  set target [list mean_arrival [register_clock_pins $root]]
-  set points {}
-  foreach entry $entries {
-    lassign $entry iterm
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $entry $x $y]
-  }
-  foreach region [split_points $points $::env(BACK_GATE_REGION)] {
-    # A region of no more gates than a leaf cluster gets no tree: a tree of 5 gates on the utopia_tx
-    # clock, whose own registers are 0.7 ns deep, left its registers 0.34 ns late.
-    if {[llength $region] <= $::env(BACK_CTS_CLUSTER_SIZE)} {
-      foreach point $region {
-        lappend single [lindex $point 0]
-      }
-      continue
-    }
-    set pins {}
-    set registers {}
-    foreach point $region {
-      lassign [lindex $point 0] iterm entry_root branch depth
-      lappend pins $iterm
-      lappend registers {*}$branch
-    }
-    set top [build_tree $pins gate_tree 4 [expr {$::env(BACK_GATE_EXTENT) * $dbu}]]
-    refresh_timing
-    lassign [hang_branch $top [gate_tree_root $root] $target $registers] net depth
-    array unset ::tree
-    incr gate_trees
-    puts [format "gate tree %d of %s: %d gates, %d registers %.3f ns below its top, on %s, at %.3f ns against %.3f ns" \
-      $gate_trees $root [llength $pins] [llength $registers] $depth $net [mean_arrival $registers] [current $target]]
-  }
-}
-
-# A gate whose registers came later than the leaf window on its gate tree is taken off it and hung on its
-# own.
-refresh_timing
-set late 0
-dict for {root entries} $grouped {
-  set mean [mean_arrival [register_clock_pins $root]]
-  foreach entry $entries {
-    lassign $entry iterm entry_root branch depth
-    if {[$iterm getNet] ne "NULL" && [mean_arrival $branch] - $mean > $::env(BACK_LEAF_WINDOW)} {
-      lappend single [list $iterm $root $branch [expr {[mean_arrival $branch] - [late_arrival $iterm]}]]
-      incr late
-    }
-  }
-}
-foreach entry [lrange $single end-[expr {$late - 1}] end] {
-  [lindex $entry 0] disconnect
-}
-array unset ::tree
-puts "clock gates late on their gate trees: $late"
-
 # arrival of every tree net, and the places of its loads
-# The core clock's trunk, from its pin to its tap, is left out.
+# The core clock's trunk, from its pin to its tap, is left out: gates hung there loaded the trunk and came
+# 2 ns early.
 proc net_arrivals {root} {
   set found {}
   foreach net [tree_nets $root] {
@@ -650,23 +562,21 @@ proc net_arrivals {root} {
   return $found
 }
 
-# Deep gates, one by one. Arrivals are read once for all of them. The reach doubles only until some net is
-# found: an early net nearby serves better than a timely one far away, since the trim session pads an
-# early gate, while a gate hung 3 mm off came 1.2 ns late.
-refresh_timing
 set targets {}
 set nets {}
-foreach entry $single {
+foreach entry $gates {
   lassign $entry iterm root branch
   if {![dict exists $targets $root]} {
     dict set targets $root [mean_arrival [register_clock_pins $root]]
     dict set nets $root [net_arrivals $root]
   }
 }
+# The reach doubles only until some net is found. An early net nearby serves better than a timely one far
+# away: the trim session pads an early gate, while a gate hung 3 mm off came 1.2 ns late.
 set moves {}
-foreach entry $single {
-  lassign $entry iterm root branch depth
-  set wanted [expr {[dict get $targets $root] - $depth}]
+foreach entry $gates {
+  lassign $entry iterm root branch
+  set wanted [expr {[dict get $targets $root] - ([mean_arrival $branch] - [late_arrival $iterm])}]
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_arrival -1e9
@@ -740,12 +650,12 @@ dict for {name iterms} $hung {
     incr splits
   }
 }
-incr splits [split_fanout [clock_nets [dict keys $depths]]]
+incr splits [split_fanout [clock_nets [dict keys $targets]]]
 array unset ::tree
 refresh_timing
 set errors {}
 set means {}
-foreach root [dict keys $depths] {
+foreach root [dict keys $targets] {
   dict set means $root [mean_arrival [register_clock_pins $root]]
 }
 foreach entry $gates {
@@ -757,9 +667,11 @@ foreach entry $gates {
       [[$iterm getNet] getName]]
   }
 }
-set errors [lsort -real $errors]
-puts [format "clock gates: %d on %d gate trees, %d hung on their own, %d copies for fanout, registers from %.3f to %.3f ns off their clock's mean" \
-  [expr {[llength $gates] - [llength $single]}] $gate_trees [llength $single] $splits [lindex $errors 0] [lindex $errors end]]
+if {[llength $errors] > 0} {
+  set errors [lsort -real $errors]
+  puts [format "clock gates: %d hung, %d copies for fanout, registers from %.3f to %.3f ns off their clock's mean" \
+    [llength $gates] $splits [lindex $errors 0] [lindex $errors end]]
+}
 
 # port registers
 # The registers on each interface's port paths leave their leaves for a small tree of their own, which is
@@ -911,11 +823,25 @@ foreach root {clk_core clk_fabric clk_utopia_rx clk_utopia_tx} {
   }
   puts [format "leaves of %s: %d off the mean %.3f ns: %s" $root [llength $off] $target \
     [join [lmap entry [lrange [lsort -real -index 1 $off] 0 9] {format %.2f [lindex $entry 1]}]]]
+
+  # Early leaves get buffers in front of their driver, in rounds with the timer brought up to date once
+  # a round. Hung again one by one, 157 early leaves had taken over an hour.
+  set early {}
+  foreach entry $off {
+    lassign $entry net error
+    if {$error < 0} {
+      set inst [[$net getFirstOutput] getInst]
+      lappend early [list $inst [$inst findITerm A] $root [leaf_registers $net]]
+    }
+  }
+  set padded [pad_in_rounds $early "early leaves of $root" $::env(BACK_LEAF_WINDOW)]
+  refresh_timing
   set moved 0
   foreach entry $off {
-    set net [lindex $entry 0]
+    lassign $entry net error
     set registers [leaf_registers $net]
-    if {[llength $registers] == 0 || abs([mean_arrival $registers] - $target) <= $::env(BACK_LEAF_WINDOW)} {
+    if {$error < 0 || [llength $registers] == 0
+        || abs([mean_arrival $registers] - $target) <= $::env(BACK_LEAF_WINDOW)} {
       continue
     }
     set input [[[$net getFirstOutput] getInst] findITerm A]
@@ -924,7 +850,8 @@ foreach root {clk_core clk_fabric clk_utopia_rx clk_utopia_tx} {
     hang_branch $input $root $target $registers
     incr moved
   }
-  puts [format "leaves of %s: %d hung again against %.3f ns" $root $moved $target]
+  puts [format "leaves of %s: %d early ones given %d buffers, %d late ones hung again against %.3f ns" \
+    $root [llength $early] $padded $moved $target]
 }
 
 # The small trees hang some registers straight on the root net, beside their port subtree, which is
