@@ -250,3 +250,33 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - not run
      - 34,804 placed
      - 735,218 (sign-off)
+   * - Replays of the gate step with gate trees, regions of 48 and 24 gates, on the tree database of 70ea681 (:doc:`back_end`)
+     - 25491e8 (working copy)
+     - tree stage and trim, placement estimate
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - not measured
+   * - make signoff, clean clone beside the lock, gate trees (:doc:`back_end`)
+     - 25491e8
+     - GDS, sign-off (clocks failed: slew at register pins 213.5 ps; core skew 1.155 ns in ``check-clocks``)
+     - +0.328 / 0.0 (sign-off)
+     - +22.612 (sign-off)
+     - +0.052 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 35,484 placed
+     - 752,648 (sign-off)
+   * - make signoff, clean clone beside the lock, far registers below gates buffered (:doc:`back_end`)
+     - 44ef05a
+     - global route (stopped: GRT-0232 in the reroute of ``repair_design``)
+     - not timed
+     - not timed
+     - not timed
+     - 0 in the first route
+     - not run
+     - not counted
+     - not measured

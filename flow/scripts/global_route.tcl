@@ -41,8 +41,19 @@ proc end_incremental {report} {
   }
 }
 
+# The repair itself reroutes the nets it buffers, and that incremental route stopped with GRT-0232 on the
+# clean clone of 44ef05a. Its buffers are then legalized and every net is routed again.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(BACK_SLEW_MARGIN) -cap_margin $::env(BACK_CAP_MARGIN)
+if {[catch {repair_design -slew_margin $::env(BACK_SLEW_MARGIN) -cap_margin $::env(BACK_CAP_MARGIN)} message]} {
+  puts "repair_design stopped ($message); every net is routed again"
+  detailed_placement
+  if {[catch {global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion_design.rpt} message]} {
+    save_stage 5_1_grt_failed
+    utl::error FLW 62 "global route after repair_design: $message"
+  }
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(BACK_SLEW_MARGIN) -cap_margin $::env(BACK_CAP_MARGIN)
+}
 global_route -start_incremental
 detailed_placement
 end_incremental $reports/5_1_congestion_design.rpt
