@@ -922,3 +922,150 @@ them. That change was not made in this work.
 A choice that prefers nets with fewer than 8 loads for the gates was replayed on the same
 database and made it worse: 249 copies and 183 of the 304 leaves 0.2 ns or more off the mean,
 against 240 and 157. It was not kept.
+
+Gate trees
+----------
+
+The tree stage of 25491e8 splits the gates of typical depth by place into regions and gives each
+region a small tree of its own, hung as one branch at the mean arrival of the clock's ungated
+registers (doc/plan.rst, *Clock gating*). Its gate step was first replayed, with regions of 48
+gates, on the ``4_1_cts.odb`` of the 70ea681 build above, with the rest of the tree stage after
+it, then the trim session, and then ``check-clocks`` on parasitics estimated from the placement
+(working build; not extracted, so only a guide):
+
+.. code-block:: text
+
+   gate tree 8 of clk_core: 47 gates, 699 registers 1.451 ns below its top, on clock_trunk_010382, at 2.305 ns against 2.187 ns
+   gate tree 10 of clk_utopia_tx: 5 gates, 29 registers 0.975 ns below its top, on clk_utopia_tx, at 1.060 ns against 0.724 ns
+   clock gates: 384 on 10 gate trees, 15 hung on their own, 1 copies for fanout, registers from -0.285 to 0.342 ns off their clock's mean
+   leaves of clk_core: 3 off the mean 2.258 ns: 0.16 0.17 0.18
+   clock gates: 140 buffers in all, registers from -0.066 to 0.457 ns off their clock's mean   (trim)
+   FAIL core skew 0.761 ns within 0.6 ns
+   FAIL voice_rx port registers within 0.170 ns of their mean (150 ps)
+   FAIL voice_tx port registers within 0.151 ns of their mean (150 ps)
+
+The gate trees took one copy of a tree buffer where single gates had taken 240, and 3 of the
+core's leaves stood off the mean where 157 had; the gate step took 8 minutes. The core skew came
+from gated registers that arrived late: the deepest region's tree (1.45 ns) found no net early
+enough, and the two small trees of the utopia clocks were deeper than those clocks' own
+registers. The stage of 25491e8 therefore takes regions of 24, hangs a region of 8 gates or
+fewer gate by gate, and takes a gate that comes more than the leaf window late off its tree.
+Replayed on the same database (it also needed a fallback, the earliest net, for a utopia_rx gate
+with no net early enough):
+
+.. code-block:: text
+
+   gate tree 16 of clk_core: 24 gates, 245 registers 1.318 ns below its top, on clock_trunk_010382, at 2.336 ns against 2.350 ns
+   clock gates late on their gate trees: 27
+   clock gates: 349 on 16 gate trees, 50 hung on their own, 18 copies for fanout, registers from -0.345 to 0.269 ns off their clock's mean
+   leaves of clk_core: 3 off the mean 2.408 ns: 0.17 0.17 0.18
+
+While the 16 trees were hung, the mean of the ungated core registers moved from 2.077 to 2.350 ns,
+since each tree hung on the trunk's tap loads it; trees hung early in the step then end early
+(the trim pads them), and trees hung on another tree's buffers delay that tree. A variant that
+kept the gate trees' nets free of other loads was replayed as well and was stopped in its gate
+step: once the tap and its first branch held 8 loads each, the last four trees found no early net
+with room and came 0.2 to 0.54 ns late. It was not kept.
+
+make signoff from a clean clone of 25491e8
+------------------------------------------
+
+A clean clone of 25491e8 (the gate trees above) beside the lock ran ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` in 114 minutes. Its tree stage repeated the replay's
+figures to the digit. The command gave SIGNOFF FAIL on ``clocks`` alone (28 checks passed, among
+them ``lock``, ``slack``, ``drc`` with no violation, ``lvs``, ``equiv``, ``gatesim``,
+``crossings``, ``power`` and ``goals``):
+
+.. code-block:: text
+
+   FAIL  clocks       32 of 34 items passed, 531 s
+         fail slew/func/typ_1p20V_25C: 213.5 ps (at most 150), u_playout_writer.pack_second[13]$_DFF_P_/CLK; 17 of 6856 pins over
+   PASS  drc          3 of 3 items passed, 1661 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF FAIL zenith_sar (not signed off): 28 passed; failed: clocks
+
+and of the own checks, ``check-clocks`` failed on the extracted layout:
+
+.. code-block:: text
+
+   core        6586 registers  8 macro pins: arrival 1.760 to 2.915 ns, registers alone 1.760 to 2.915 ns
+   FAIL core skew 1.155 ns within 0.6 ns
+   FAIL core insertion delay 2.915 ns within 2.7 ns
+   FAIL voice_tx port registers within 0.350 ns of their mean (150 ps)
+
+The trim session's own estimate on the same tree had read the core registers from 2.142 to 2.650
+ns. Once extracted, the ungated registers of the builder's tree came earlier (722 of 6,586 before
+2.0 ns) and the gate trees later: the 102 registers after 2.6 ns all hang below gate trees, the
+latest (2.915 ns) below the read gates of the playout ring's third bank, with four buffers of a
+gate tree above each gate. Those trees have wires of several hundred um on each upper level, which the estimate
+on Metal4 read too short. The slew misses were the 25 registers of one gate's builder tree, whose
+leaves the builder had left 600 to 740 um from their buffer; 44ef05a gives such a register a leaf
+buffer of its own, and the placement estimate of that tree then had no register clock pin over
+150 ps at the typical corner (worst 111 ps).
+
+The other figures of this run: 25.0 mW (typical corner, workload), cell area 752,648 um2, 35,484
+placed cells, setup +0.328 ns (func, slow), hold +0.052 ns (fast), no DRC violation, LVS clean,
+EM 0.218 of the limit. A clean clone of 44ef05a stopped in the global route stage, in the
+incremental route after ``repair_design`` (GRT-0232, congestion too high; its first route had
+ended with no overflow after 13 of its 30 extra passes); c1948d4 then routes every net again when
+an incremental route stops.
+
+Worst paths of that run, from sign-off's own reports (``timing/func/slow_1p08V_125C/setup.rpt``
+and ``timing/func/fast_1p32V_m40C/hold.rpt`` of the run's folder; the cells of the data path,
+without the clock tree):
+
+.. code-block:: text
+
+   setup, func, slow:  u_tx_buffer_pool.u_tx_pool.read_data[52]$_DFF_P_ -> u_tx_packer.stage5_octets[33]$_DFF_P_
+                       arrival 9.320 ns, required 9.648 ns, slack +0.328 ns
+                       cells: sdfrbpq_1, xnor2_1 x5, xor2_1, a21oi_1 x3, a21oi_2, buf_8, sdfrbpq_1
+   hold, func, fast:   u_tx_buffer_pool.sram_data[21]$_DFF_P_ -> u_tx_buffer_pool.u_tx_pool.u_macro/A_DIN[21]
+                       arrival 1.255 ns, required 1.203 ns, slack +0.052 ns
+                       cells: sdfrbpq_1, dlygate4sd3_1 (an ECO hold buffer), buf_4, RM_IHPSG13_1P_512x64_c2_bm_bist
+
+The setup path is the tx packer's header CRC over a word read from the buffer pool, launched by a
+gated read-data register; the hold path is the pool SRAM's write data, whose capture edge comes
+at the SRAM's own clock pin on the channel tree.
+
+Sign-off power of that run by group (``flow/scripts/power_groups.tcl`` on the run's
+``power/instances.tsv``; cell counts in parentheses; typical corner, workload run):
+
+.. list-table:: Sign-off power by group, typical corner, workload run (mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.0 (4b28c0f)
+     - clean clone of 25491e8
+   * - flops, ungated
+     - 29.4 (6,856, all sequential power)
+     - 8.67 (1,878)
+   * - flops, gated
+     - (none)
+     - 1.12 (4,978)
+   * - clock gates
+     - (one gate)
+     - 0.76 (399)
+   * - clock tree buffers
+     - 25.1 (clock network)
+     - 13.50 (2,945)
+   * - other logic
+     - 0.7 (combinational)
+     - 0.65 (23,941)
+   * - SRAM macros (an estimate, from the kit's Liberty)
+     - 0.3
+     - 0.31 (8)
+   * - tie cells
+     - 0 (6,062)
+     - 0 (1,343)
+   * - total (sign-off ``power_mw``)
+     - 55.6
+     - 25.0
+
+The 1.0 column is sign-off's own split of that run (sequential, clock network, combinational,
+macros), which the group sums follow only roughly; the per-unit table of the first gated layout
+above gives the flops unit by unit.
+
+The gate trees were dropped again in 20f2245, for the gates hung one by one on the register tree,
+as in the first gated layout, whose gated registers ended at 2.392 ns once extracted. The leaves
+that the gates' copies leave early are padded in rounds, so that the leaf step no longer takes an
+hour.

@@ -25,43 +25,44 @@ and every own check passed. There is one level, `zenith_sar`, so flat timing acr
 does not apply.
 
 Release 1.1 gates the clocks of the enable registers and shares the tie cells, for power and
-area. It is **not signed off yet**. Its column gives the first gated layout, built in a working
-build from the RTL of c1b7d1c with the flow of 207887f, and judged by `signoff run` without
-`lock`, `bench`, `coverage`, `mutants`, `drc` and `lvs`; the bench, coverage and mutants were run
-on the RTL of c1b7d1c, and the own checks on that layout as named. Later commits address its misses
-and have not been through a layout yet (Status below). runs/back_end.rst and runs/runs.rst hold
-the records, and runs/signoff.csv the figures of the 1.0 run.
+area. It is **not signed off**. Its column gives the clean clone of 25491e8 placed beside the
+lock, whose `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` ran every check in 114
+minutes: SIGNOFF FAIL on `clocks` alone (the clock slew at 17 register pins; 28 checks passed,
+`lock` compared, DRC and LVS clean), and of the own checks `check-clocks` failed (core skew,
+core insertion delay, voice_tx port window) while every other passed. Later commits address
+those misses (Status below). runs/back_end.rst and runs/runs.rst hold the records, and
+runs/signoff.csv the figures of the 1.0 run.
 
-| Target | 1.0, 4b28c0f | 1.1 layout (RTL c1b7d1c, flow 207887f) | Source |
+| Target | 1.0, 4b28c0f | 1.1 candidate: clean clone of 25491e8, not signed off | Source |
 |---|---|---|---|
 | Function of requirement 1, self-checking bench | all 12 runs pass on the RTL (the nine model-table cases share one), and on the synthesized and final netlists from four start states each | all 12 runs pass on the RTL; the netlists pass from four start states each | sign-off `bench`, `gatesim` |
 | Throughput, at most 64 core cycles per cell | rx 38, tx 53 | rx 38, tx 53 | figures of `test=workload` |
-| Parser's last word to playout write, at most 9 cycles | 8 cycles | 8 cycles (RTL of c0cda72, whose check now drops `scan_mode` at 1 ns) | `make checks` |
+| Parser's last word to playout write, at most 9 cycles | 8 cycles | 8 cycles | `make checks` |
 | Requirement 5 run (clock stops under traffic, under 50,000 cycles) | passes on the RTL and on the final netlist | passes on the RTL and on the final netlist | `test=clock_stop` in `bench` and `gatesim` |
 | Mutants (85% of 30, 70% of 20 in control) | 93.3% and 85%, survivors 2, 29, 94, 96, 97 | 93.3% and 90%, survivors 2, 11, 93, 95 | sign-off `mutants` |
 | Coverage, 90% of lines and branches | 99.4% lines, 98.8% branches | 99.5% lines, 98.7% branches | sign-off `coverage` |
-| No control output unknown after reset (four-state) | passes | passes (RTL of b6aa779) | `make checks` |
+| No control output unknown after reset (four-state) | passes | passes | `make checks` |
 | Starting utilization 53% | 53.06% of the L core | **51.04%** on the same frozen outline, since the gating took cells out | `check-final-floorplan` |
 | Frozen outline, at most 3,396,790 um2 | 2,181.12 x 1,557.36 um, 3,396,789 um2 | the same | sign-off `goals` |
-| Setup met in func and shift, slow corner with OCV | func +0.314 ns, shift +22.691 ns | func +0.243 ns, shift +22.741 ns | sign-off `slack` |
-| Hold met, fast corner too | +0.074 ns at the fast corner | +0.054 ns at the fast corner | sign-off `slack` |
-| Recovery and removal on every reset pin, both corners | recovery +4.138 ns (slow), removal +0.182 ns (fast) | recovery +5.247 ns (slow), removal +0.171 ns (fast) | sign-off `slack` |
-| Skew within 0.6 ns per domain, insertion at most 2.7 ns | core 0.474 / 2.390 ns, fabric 0.057 / 1.067, utopia_rx 0.204 / 0.698, utopia_tx 0.346 / 1.229, netref 0.003 / 0.265 | **core 0.662 (missed)** / 2.392 ns, fabric 0.067 / 1.134, utopia_rx 0.297 / 0.896, utopia_tx 0.465 / 1.382, netref 0.003 / 0.279 | `check-clocks`, slow corner, extracted |
-| Clock slew at register pins, 150 ps at the typical corner | met | **missed: 650 ps, 1,726 of 6,856 pins over** | sign-off `clocks` |
-| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers within 150 ps of their mean | met; port registers within 23 ps (utopia_rx), 58 (utopia_tx), 101 (voice_rx), 144 (voice_tx) and 27 ps (AHB) | met; within 16, 42, 50, 108 and 28 ps | sign-off `sdc`, `slack`, `clocks`; `check-clocks` |
-| Slew, capacitance, fanout | worst slew 0.545 ns against 0.595 ns, worst capacitance 264 fF against 300 fF | worst slew 0.522 ns against 0.595 ns; no pin over its limit at any corner | sign-off `electrical` |
-| Static IR drop within 3% | 0.061% VSS, 0.043% VDD, fed at the block's TopMetal1 pins as ideal sources, so an estimate of the block's own share | 0.061%, the same estimate | sign-off `ir` |
-| DC electromigration | worst 0.191 of the limit (VSS Metal1) | worst 0.148 of the limit (VDD Metal1) | `check-em` |
+| Setup met in func and shift, slow corner with OCV | func +0.314 ns, shift +22.691 ns | func +0.328 ns, shift +22.612 ns | sign-off `slack` |
+| Hold met, fast corner too | +0.074 ns at the fast corner | +0.052 ns at the fast corner | sign-off `slack` |
+| Recovery and removal on every reset pin, both corners | recovery +4.138 ns (slow), removal +0.182 ns (fast) | recovery +5.201 ns (slow), removal +0.195 ns (fast) | sign-off `slack` |
+| Skew within 0.6 ns per domain, insertion at most 2.7 ns | core 0.474 / 2.390 ns, fabric 0.057 / 1.067, utopia_rx 0.204 / 0.698, utopia_tx 0.346 / 1.229, netref 0.003 / 0.265 | **core 1.155 (missed) / 2.915 ns (missed)**, fabric 0.046 / 1.032, utopia_rx 0.197 / 0.810, utopia_tx 0.260 / 1.195, netref 0.003 / 0.322 | `check-clocks`, slow corner, extracted |
+| Clock slew at register pins, 150 ps at the typical corner | met | **missed: 213.5 ps, 17 of 6,856 pins over** (one gate's tree) | sign-off `clocks` |
+| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers within 150 ps of their mean | met; port registers within 23 ps (utopia_rx), 58 (utopia_tx), 101 (voice_rx), 144 (voice_tx) and 27 ps (AHB) | budgets met; port registers within 20, 103, 140, **350 (voice_tx, missed)** and 23 ps | sign-off `sdc`, `slack`, `clocks`; `check-clocks` |
+| Slew, capacitance, fanout | worst slew 0.545 ns against 0.595 ns, worst capacitance 264 fF against 300 fF | worst slew 0.544 ns against 0.595 ns; no pin over its limit at any corner | sign-off `electrical` |
+| Static IR drop within 3% | 0.061% VSS, 0.043% VDD, fed at the block's TopMetal1 pins as ideal sources, so an estimate of the block's own share | 0.055%, the same estimate | sign-off `ir` |
+| DC electromigration | worst 0.191 of the limit (VSS Metal1) | worst 0.218 of the limit (VDD Metal1) | `check-em` |
 | No TopMetal2 shape (TM2.bR) | none in the GDS | none in the GDS | `check-topmetal2` |
 | Scan chains shift on the final netlist | all 12 chains (6,856 flops) return their patterns | all 12 chains return their patterns | `check-scan` |
-| No clock gate's enable from an input port | (no such check) | **failed**: the two gates on `voice_rx_ready`, which b6aa779 took out | `check-gate-enables` |
-| About 31,000 placed cells (corrected plan: about 46,000) | 47,063 placed (31,654 logic cells at synthesis, 6,856 flops, 6,062 tie cells) | 34,804 placed (24,006 logic cells at synthesis, 6,856 flops, 401 clock gates, 1,350 tie cells) | sign-off `size`, final database |
-| 1.1: power at most 36.0 mW (typical corner, workload) | 55.6 mW | 28.4 mW | sign-off `power`, `goals` |
-| 1.1: cell area at most 760,000 um2 | 818,683 um2 | 735,218 um2 | sign-off `goals` |
-| 1.1: placed cells at most 41,000 | 47,063 | 34,804 | sign-off `goals` |
-| DRC, LVS, antennas, routing | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | DRC and LVS not run; no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| No clock gate's enable from an input port | (no such check) | passes, 399 gates | `check-gate-enables` |
+| About 31,000 placed cells (corrected plan: about 46,000) | 47,063 placed (31,654 logic cells at synthesis, 6,856 flops, 6,062 tie cells) | 35,484 placed (24,063 logic cells at synthesis, 6,856 flops, 399 clock gates, 1,343 tie cells) | sign-off `size`, final database |
+| 1.1: power at most 36.0 mW (typical corner, workload) | 55.6 mW | 25.0 mW | sign-off `power`, `goals` |
+| 1.1: cell area at most 760,000 um2 | 818,683 um2 | 752,648 um2 | sign-off `goals` |
+| 1.1: placed cells at most 41,000 | 47,063 | 35,484 | sign-off `goals` |
+| DRC, LVS, antennas, routing | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | DRC clean, LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Equivalence and RTL comparison | pass | pass | sign-off `equiv`, `rtl` |
-| Clock-domain crossings | every crossing with a listed scheme | **one unlisted**, the rx FIFO's pointer top bit; listed in e5b690e, then 13 of 13 on the same layout | sign-off `crossings` |
+| Clock-domain crossings | every crossing with a listed scheme | every crossing with a listed scheme (13 of 13) | sign-off `crossings` |
 
 Pictures of the placed, clock-tree and routed stages of the 1.0 run (`make pictures`) are in
 runs/placed.png, runs/clock_tree.png and runs/routed.png, and the global router's congestion
@@ -85,23 +86,32 @@ alone in new OpenSTA sessions and gave sign-off's worst setup and hold slack wit
 slow, typical and fast corners (runs/views.rst). Release 1.0 stays buildable from 4b28c0f.
 
 Release 1.1 (clock gating and shared tie cells, the targets in signoff/zenith_sar.toml as goals)
-is not declared: its first layout met the three targets (28.4 mW, 735,218 um2, 34,804 placed
-cells) but missed the clock slew at the register pins, the core skew and one crossing entry.
+is not declared: its clean-clone run of 25491e8 met the three targets (25.0 mW, 752,648 um2,
+35,484 placed cells) and every check but the clock slew at 17 register pins, the core skew and
+insertion delay, and the voice_tx port window.
 
 ## Status
 
 Release 1.1, open:
 
-- Clock slew at register pins (sign-off `clocks`, 150 ps at the typical corner): the gates that
-  drove their 8 registers themselves gave 650 ps edges on the first gated layout. a1dcbc3 gives
-  every gated net a tree, a root buffer at least; no layout has been built with it yet.
-- Core skew 0.662 ns against 0.6 (`check-clocks`): a few ungated registers 0.4 ns ahead of the
-  mean, and the voice_rx FIFO head's gated registers at the late end. 70ea681 pads registers more
-  than 0.25 ns ahead of the mean, and b6aa779 ungated the FIFO head; not yet through a layout.
-- Tree buffers: the gates are hung in one pass and then trimmed, and the trim put 780 buffers in
-  front of gates on the first layout, where a gate hung later in the tree stage would need none.
-- The rx FIFO's pointer top bit, which synthesis keeps as one flop for the binary and Gray counts
-  once the pointers are gated, is listed with the Gray pointers (e5b690e).
+- Core skew and insertion delay (`check-clocks`, 0.6 and 2.7 ns): three tree structures have
+  missed them. Gates hung one by one on the register tree (first gated layout, RTL c1b7d1c with
+  the flow of 207887f): 0.662 ns. A tree under every gate with the same hanging (70ea681): its
+  leaf step was stopped after an hour, with half the ungated leaves 0.3 ns off the mean. Gate
+  trees of their own for regions of 24 gates (25491e8, clean clone): 1.155 ns, insertion 2.915
+  ns, the gate trees' long upper wires making their registers up to 0.7 ns late once extracted,
+  where the tree stage's placement estimate had read a spread of 0.51 ns. 20f2245 hangs the gates
+  one by one again and pads the leaves that the gates leave early; no layout of it had reached
+  extraction when this was written. The limit is the specification's and stays.
+- Clock slew at register pins (sign-off `clocks`, 150 ps at the typical corner): 213.5 ps at 17
+  pins on the run of 25491e8, below one gate whose builder tree left its leaves 600 to 740 um
+  from their buffer. 44ef05a gives such registers a leaf buffer of their own; its placement
+  estimate had no pin over 150 ps, and no extracted layout of it exists yet.
+- voice_tx port window (150 ps): 350 ps on the run of 25491e8, against 108 ps on the first gated
+  layout.
+- Global route: a clean clone of 44ef05a stopped in the global route stage with GRT-0232 in the
+  reroute of `repair_design`; 9d2c688 routes every net again and repairs again when that happens
+  (tried on the same tree database, no overflow).
 - A broken update term of the context queue's lock-field gate in `channel_context` passes every
   bench run (19 of 19); a private formal comparison of the unit against release 1.0 caught it.
   The bench is locked, so this stays a known gap of the bench.
@@ -111,8 +121,8 @@ Release 1.1, open:
   53% again would mean a new outline, which the release keeps.
 - Mutant 11 of the gated RTL's draw (bit 7 of the tx packer's header CRC) survives every bench
   run; the bench is locked for this release, so it has no new test (runs/mutants.rst).
-- DRC and LVS have not been run on a gated layout, and no clean-clone `make signoff` of release
-  1.1 has been made.
+- The worst paths and the power table by group of a signing run are recorded for the run of
+  25491e8 (runs/back_end.rst); no signing run of release 1.1 exists.
 - The Liberty views now agree with the flat paths within 0.7 ps on every output of the 4b28c0f
   layout (603afc1, runs/views.rst): a report ahead of `write_timing_model` had counted each
   output's load twice, 82 ps at slow and 34 ps at fast on `voice_rx_valid`.
