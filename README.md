@@ -94,21 +94,25 @@ insertion delay, and the voice_tx port window.
 
 Release 1.1, open:
 
-- Core skew and insertion delay (`check-clocks`, 0.6 and 2.7 ns): three tree structures have
-  missed them. Gates hung one by one on the register tree (first gated layout, RTL c1b7d1c with
-  the flow of 207887f): 0.662 ns. A tree under every gate with the same hanging (70ea681): its
-  leaf step was stopped after an hour, with half the ungated leaves 0.3 ns off the mean. Gate
-  trees of their own for regions of 24 gates (25491e8, clean clone): 1.155 ns, insertion 2.915
-  ns, the gate trees' long upper wires making their registers up to 0.7 ns late once extracted,
-  where the tree stage's placement estimate had read a spread of 0.51 ns. 20f2245 hangs the gates
-  one by one again and pads the leaves that the gates leave early; no layout of it had reached
-  extraction when this was written. The limit is the specification's and stays.
+- Core skew (`check-clocks`, 0.6 ns): three tree structures with the gates have missed it, and
+  it stands in signoff/pending with its best figure. Gates hung one by one on the register tree
+  (first gated layout, RTL c1b7d1c with the flow of 207887f): 0.662 ns, the best. Gate trees of
+  their own for regions of 24 gates (clean clone of 25491e8): 1.155 ns, the gate trees' long
+  upper wires making their registers up to 0.7 ns late once extracted, where the tree stage's
+  placement estimate had read a spread of 0.51 ns. Gates one by one again, with the leaves that
+  they leave early padded (clean clone of 20f2245, routed and extracted, before its ECO):
+  1.126 ns, with gates still 0.66 ns early after the trim's four rounds of one buffer and others
+  0.46 ns late. A tree under every gate with the first hanging (70ea681) was stopped in its leaf
+  step after an hour. What limits it: the gates are balanced against a mean that their own
+  hanging moves (runs/back_end.rst). The limit is the specification's and stays.
+- Core insertion delay (2.7 ns): 2.392 ns on the first gated layout, 2.915 and 2.891 ns on the two
+  later structures.
 - Clock slew at register pins (sign-off `clocks`, 150 ps at the typical corner): 213.5 ps at 17
   pins on the run of 25491e8, below one gate whose builder tree left its leaves 600 to 740 um
   from their buffer. 44ef05a gives such registers a leaf buffer of their own; its placement
   estimate had no pin over 150 ps, and no extracted layout of it exists yet.
-- voice_tx port window (150 ps): 350 ps on the run of 25491e8, against 108 ps on the first gated
-  layout.
+- Port windows (150 ps): voice_tx 350 ps on the run of 25491e8 and voice_rx 438 ps on that of
+  20f2245, against 108 ps (voice_tx) at worst on the first gated layout.
 - Global route: a clean clone of 44ef05a stopped in the global route stage with GRT-0232 in the
   reroute of `repair_design`; 9d2c688 routes every net again and repairs again when that happens
   (tried on the same tree database, no overflow).
