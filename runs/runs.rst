@@ -282,7 +282,7 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - not measured
    * - make signoff, clean clone beside the lock, gates one by one, early leaves padded (:doc:`back_end`)
      - 20f2245
-     - detailed route and extraction (``check-clocks``: core skew 1.126 ns); stopped afterwards
+     - detailed route and extraction (``check-clocks``: core skew 1.126 ns); stopped in the ECO, on a long net's name
      - not timed at sign-off
      - not timed at sign-off
      - -0.26 at global route, before the ECO's hold repair

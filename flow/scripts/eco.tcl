@@ -53,13 +53,18 @@ foreach line [split $violations "\n"] {
   if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
-      dict set long_nets [get_full_name [get_nets -of_objects $pin]] 1
+      set sta_net [get_nets -of_objects $pin]
+      dict set long_nets [get_full_name $sta_net] [sta::sta_to_db_net $sta_net]
     }
   }
 }
 set eco_buffers 0
-foreach name [dict keys $long_nets] {
-  set net [$block findNet $name]
+# The database's net is taken from the timer's, not looked up by name: the timer's name of a net leaves
+# out the escapes of its brackets, and the clean clone of 20f2245 stopped here on u_playout_writer.window[93].
+dict for {name net} $long_nets {
+  if {$net eq "NULL"} {
+    utl::error FLW 64 "net $name over its limit is not in the database"
+  }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     utl::error FLW 63 "net $name over its limit has no cell driver"

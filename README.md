@@ -115,7 +115,9 @@ Release 1.1, open:
   20f2245, against 108 ps (voice_tx) at worst on the first gated layout.
 - Global route: a clean clone of 44ef05a stopped in the global route stage with GRT-0232 in the
   reroute of `repair_design`; 9d2c688 routes every net again and repairs again when that happens
-  (tried on the same tree database, no overflow).
+  (tried on the same tree database, no overflow). The clean clone of 20f2245 stopped in the ECO
+  on a net name with brackets; the ECO now takes the net from the timer's object (tried on that
+  clone's routed database). No layout has been through both fixes to sign-off.
 - A broken update term of the context queue's lock-field gate in `channel_context` passes every
   bench run (19 of 19); a private formal comparison of the unit against release 1.0 caught it.
   The bench is locked, so this stays a known gap of the bench.
