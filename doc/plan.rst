@@ -1321,20 +1321,22 @@ No mode times ``scan_en`` to the gates, as none times it to the scan flops. It m
 for a whole shift period (40 ns) before and after each capture edge.
 
 Every gate is placed at the centre of its registers once they are placed, so that its output net
-stays short. The tree builder gives every gated net a tree of its own, a root buffer at least,
-because the gate is made in one size and its edge on 8 registers reached 650 ps at the typical
-corner, against the 150 ps allowed at register clock pins. Each gate is then hung on its clock's
-tree, on the nearby net that reaches it closest to the mean arrival of the clock's registers
-less the gate's depth, and never later (a shallow clock with no net early enough gives its
-earliest net); the core trunk is left out. The gates of a net that they overload go in groups
-behind copies of its buffer. Small trees of their own for the gates of a region were tried and
-dropped: once extracted, their long upper wires left the gated registers up to 0.7 ns behind the
-ungated ones (runs/back_end.rst, *Gate trees*). A leaf of ungated registers that the gates' copies
-left more than 0.15 ns early gets buffers in front of its driver, in rounds. The trim
-session pads, in rounds, any
-gate whose registers arrive more than 50 ps early and any register more than 0.15 ns ahead of
-its clock's mean, and a late one is reported. The skew and insertion limits apply to gated
-registers as to all others.
+stays short. The gates stay on their clock's root while the tree builder runs, and the builder
+gives them a tree of their own beside the register tree, and every gated net a tree of its own,
+a root buffer at least, because the gate is made in one size and its edge on 8 registers reached
+650 ps at the typical corner, against the 150 ps allowed at register clock pins. The builder's
+own buffer in front of the register tree is taken out, so that the registers are not a level
+deeper than the gates. The gates' tree reaches a gate about when the register tree reaches its
+leaves, so a gate whose registers then arrive more than 0.15 ns after the mean of its clock's
+other registers is hung again, one by one, on the nearby net that reaches it closest to that
+mean less the gate's depth, and never later. Gates left early get buffers in front of them, in
+rounds. Three earlier structures took the gates off the root and hung every one of them on the
+register tree (one by one, as trees of their own for the gates of a region, and one by one with
+the early leaves padded); once extracted they left the core skew at 0.66 to 1.16 ns
+(runs/back_end.rst). The trim session hangs again any gate whose registers arrive more than
+0.15 ns late, and pads, in rounds, any gate whose registers arrive more than 50 ps early and any
+register more than 0.15 ns ahead of its clock's mean. The skew and insertion limits apply to
+gated registers as to all others.
 
 The enable path ends at the gate's latch, which closes at the rising edge at the gate. The gate
 is clocked ahead of its registers by its depth, which at the slow corner is about 0.35 ns for a

@@ -187,3 +187,79 @@ proc pad_in_rounds {entries label limit} {
   }
   return $kept
 }
+
+# The pin joins the tree net that passes nearby with room for one more load, and whose nearest load
+# arrives closest to the wanted time. With early set, nets that arrive later than the wanted time count only
+# when no other net does, and then the earliest of them is taken. The reach doubles until a net is found.
+proc hang_on_tree {iterm root wanted {early 0}} {
+  lassign [$iterm getAvgXY] found x y
+  set own [[$iterm getInst] getFirstOutput]
+  set reach [expr {$::env(BACK_HANG_REACH) * $::dbu}]
+  set die [$::block getDieArea]
+  set best ""
+  set best_cost 1e9
+  while {$reach < 2 * ([$die dx] + [$die dy])} {
+    foreach net [tree_nets $root] {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] == 0 || [llength $loads] >= $::env(BACK_CTS_CLUSTER_SIZE)
+          || ($own ne "NULL" && $net eq [$own getNet])} {
+        continue
+      }
+      set nearest ""
+      set distance 1e12
+      foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) < $distance} {
+          set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+          set nearest $load
+        }
+      }
+      if {$distance > $reach} {
+        continue
+      }
+      set late [expr {[late_arrival $nearest] - $wanted}]
+      set cost [expr {$early && $late > $::env(BACK_HANG_TOLERANCE) ? 1e6 + $late : abs($late)}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best_cost < 1e6} {
+      break
+    }
+    set reach [expr {2 * $reach}]
+  }
+  if {$best eq ""} {
+    utl::error FLW 51 "no net below $root has room for [$iterm getName]"
+  }
+  $iterm connect $best
+  refresh_timing
+  return [$best getName]
+}
+
+# A branch of the given depth is hung on the latest nearby net that reaches it no later than the target,
+# and buffers are put in front of it while that brings it nearer the target. A branch that still arrives
+# late, from the wire to it, is hung again earlier. The top pin and the error are returned.
+proc balance {iterm root target depth measure} {
+  set wanted [expr {[current $target] - $depth}]
+  for {set round 1} {$round <= 3} {incr round} {
+    hang_on_tree $iterm $root $wanted 1
+    set error [expr {[eval $measure] - [current $target]}]
+    if {$error <= $::env(BACK_HANG_TOLERANCE)} {
+      break
+    }
+    $iterm disconnect
+    refresh_timing
+    set wanted [expr {$wanted - $error}]
+  }
+  if {[$iterm getNet] eq "NULL"} {
+    hang_on_tree $iterm $root $wanted 1
+    set error [expr {[eval $measure] - [current $target]}]
+  }
+  return [pad_while_early $iterm $measure $target]
+}

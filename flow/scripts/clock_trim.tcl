@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] clock_procs.tcl]
 
 # The tree stage's own timer read the utopia_tx port subtree 0.19 ns earlier than a new session on the
 # database it saved, and the extracted layout agreed with the new session. Gated branches and port
-# registers are therefore measured again here, in a session of their own, and an early one gets buffers
-# in front of it. Nothing is moved earlier, so a late one is only reported.
+# registers are therefore measured again here, in a session of their own. A late gate is hung again
+# earlier and an early one gets buffers in front of it. A late port register is only reported.
 open_stage $results/4_2_cts.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -42,13 +42,31 @@ foreach inst [$block getInsts] {
   set root [dict get $clock_roots [clock_of $input]]
   lappend gates [list $inst $input $root [register_clock_pins [[$gated getNet] getName]]]
 }
+set dbu [$block getDbUnitsPerMicron]
+set means [root_means $gates]
+set late {}
+foreach entry $gates {
+  lassign $entry inst input root branch
+  if {[mean_arrival $branch] - [dict get $means $root] > $::env(BACK_LEAF_WINDOW)} {
+    lappend late $entry
+  }
+}
+foreach entry $late {
+  lassign $entry inst input root branch
+  set depth [expr {[mean_arrival $branch] - [late_arrival $input]}]
+  $input disconnect
+  refresh_timing
+  lassign [balance $input $root [list mean_arrival [register_clock_pins $root]] $depth [list mean_arrival $branch]] top error
+  array unset ::tree
+  puts [format "clock gate %s: hung again on %s, %.3f ns off the mean" [$inst getName] [[$top getNet] getName] $error]
+}
 set kept [pad_in_rounds $gates "clock gates" $::env(BACK_HANG_TOLERANCE)]
 set means [root_means $gates]
 set errors [lsort -real [lmap entry $gates {
   lassign $entry inst input root branch
   expr {[mean_arrival $branch] - [dict get $means $root]}
 }]]
-puts [format "clock gates: %d buffers in all, registers from %.3f to %.3f ns off their clock's mean" $kept \
+puts [format "clock gates: %d hung again, %d buffers in all, registers from %.3f to %.3f ns off their clock's mean" [llength $late] $kept \
   [lindex $errors 0] [lindex $errors end]]
 
 # early registers

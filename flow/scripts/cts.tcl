@@ -208,15 +208,16 @@ foreach name [concat $roots $gated_roots] {
 # Every gated net gets a tree, a root buffer at least. A gate that drove its 8 registers itself gave them
 # clock edges of up to 650 ps at the typical corner, against sign-off's 150 ps.
 
-# The builder puts macros and clock gates on a shallow tree of their own, which reached the SRAMs 2 ns
-# ahead of the registers. Their clock pins therefore leave the roots here and are hung on the register
-# tree of their clock, trunk included, once it is built.
+# The builder puts macros on a shallow tree of their own, which reached the SRAMs 2 ns ahead of the
+# registers. Their clock pins therefore leave the roots here and are hung on the register tree of their
+# clock, trunk included, once it is built. The gates stay, and the builder gives them a tree of their own
+# beside the register tree. Taken off and hung on the register tree's leaves instead, every gate had to be
+# moved earlier, and three such trees left the core skew at 0.66 to 1.16 ns once extracted.
 set detached {}
 foreach name $roots port {clk_core clk_fabric clk_utopia_rx clk_utopia_tx clk_netref} {
   set net [$block findNet $name]
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ([[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL")} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
       lappend detached [list $iterm [[[$block findBTerm $port] getNet] getName]]
     }
   }
@@ -233,6 +234,9 @@ foreach entry $detached {
 # finds none there.
 # The names go as one plain string. As a Tcl list, a name with escaped brackets gained a second escape,
 # and the builder found no net of that name.
+# The builder's own latency balancing looks for clock paths that start on the root net. The core clock's
+# root is the trunk's tap, not its pin, so it finds none, warns once a sink and inserts nothing.
+suppress_message CTS 179
 clock_tree_synthesis -clk_nets [join [concat $roots $gated_roots]] \
   -root_buf $::env(BACK_CTS_ROOT_BUFFER) \
   -buf_list $::env(BACK_CTS_BUFFERS) \
@@ -242,6 +246,34 @@ clock_tree_synthesis -clk_nets [join [concat $roots $gated_roots]] \
   -sink_clustering_max_diameter $::env(BACK_CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(BACK_CTS_BUFFER_DISTANCE) \
   -repair_clock_nets
+unsuppress_message CTS 179
+
+# The builder drives the registers of a root that also feeds gates from a buffer of its own, a level below
+# the gates' tree. The buffer added 0.11 ns to every core register, whose insertion delay came to 2.78 ns
+# once routed and extracted. It is taken out, and its loads join its input net.
+set forks {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_regs_* [$inst getName]]} {
+    lappend forks $inst
+  }
+}
+foreach inst $forks {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+puts "register tree forks taken out: [llength $forks]"
 
 # clock nets of every tree, from their roots down through buffers and gates
 proc clock_nets {roots} {
@@ -322,82 +354,6 @@ save_stage 4_1_cts
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer Metal4
-
-# The pin joins the tree net that passes nearby with room for one more load, and whose nearest load
-# arrives closest to the wanted time. With early set, nets that arrive later than the wanted time count only
-# when no other net does, and then the earliest of them is taken. The reach doubles until a net is found.
-proc hang_on_tree {iterm root wanted {early 0}} {
-  lassign [$iterm getAvgXY] found x y
-  set own [[$iterm getInst] getFirstOutput]
-  set reach [expr {$::env(BACK_HANG_REACH) * $::dbu}]
-  set die [$::block getDieArea]
-  set best ""
-  set best_cost 1e9
-  while {$reach < 2 * ([$die dx] + [$die dy])} {
-    foreach net [tree_nets $root] {
-      set loads {}
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads $load
-        }
-      }
-      if {[llength $loads] == 0 || [llength $loads] >= $::env(BACK_CTS_CLUSTER_SIZE)
-          || ($own ne "NULL" && $net eq [$own getNet])} {
-        continue
-      }
-      set nearest ""
-      set distance 1e12
-      foreach load $loads {
-        lassign [$load getAvgXY] found load_x load_y
-        if {abs($load_x - $x) + abs($load_y - $y) < $distance} {
-          set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-          set nearest $load
-        }
-      }
-      if {$distance > $reach} {
-        continue
-      }
-      set late [expr {[late_arrival $nearest] - $wanted}]
-      set cost [expr {$early && $late > $::env(BACK_HANG_TOLERANCE) ? 1e6 + $late : abs($late)}]
-      if {$cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-      }
-    }
-    if {$best_cost < 1e6} {
-      break
-    }
-    set reach [expr {2 * $reach}]
-  }
-  if {$best eq ""} {
-    utl::error FLW 51 "no net below $root has room for [$iterm getName]"
-  }
-  $iterm connect $best
-  refresh_timing
-  return [$best getName]
-}
-
-# A branch of the given depth is hung on the latest nearby net that reaches it no later than the target,
-# and buffers are put in front of it while that brings it nearer the target. A branch that still arrives
-# late, from the wire to it, is hung again earlier. The top pin and the error are returned.
-proc balance {iterm root target depth measure} {
-  set wanted [expr {[current $target] - $depth}]
-  for {set round 1} {$round <= 3} {incr round} {
-    hang_on_tree $iterm $root $wanted 1
-    set error [expr {[eval $measure] - [current $target]}]
-    if {$error <= $::env(BACK_HANG_TOLERANCE)} {
-      break
-    }
-    $iterm disconnect
-    refresh_timing
-    set wanted [expr {$wanted - $error}]
-  }
-  if {[$iterm getNet] eq "NULL"} {
-    hang_on_tree $iterm $root $wanted 1
-    set error [expr {[eval $measure] - [current $target]}]
-  }
-  return [pad_while_early $iterm $measure $target]
-}
 
 refresh_timing
 
@@ -496,182 +452,54 @@ puts [format "channel: %d sinks (%d registers) on their own tree from %s, %.3f n
   [llength $channel_sinks] [llength $channel_registers] $net $depth [mean_arrival $channel_registers] [current $target]]
 
 # clock gates
-# A gate's registers arrive its depth after its clock pin, its own delay and its subtree's. Each gate joins
-# the nearby net of its clock's tree whose loads arrive closest to the mean arrival of the clock's other
-# registers less that depth, and no later. Arrivals are read once for all gates and once after, because
-# balancing several hundred gates one at a time, with the timer brought up to date after each move, would
-# take hours. The trim session pads gates left early.
-# Each gate is first put on the leaf net nearest to it, so that its depth can be read.
+# The builder's tree reaches the gates about as late as the register tree's leaves, so a gate's registers
+# come its own depth later: 0.44 ns for a gate of 8 registers, 1.06 ns for the tx_packer's 410. A gate
+# whose registers arrive more than the leaf window after their clock's other registers is hung again, one
+# by one, on an earlier net in front of its depth, and the early ones then get buffers in rounds. On the
+# first tree of this kind, 142 of the 399 gates were hung again.
+set clock_roots {core clk_core fabric clk_fabric utopia_rx clk_utopia_rx utopia_tx clk_utopia_tx netref clk_netref}
 set gates {}
-set leaves {}
-foreach entry $detached {
-  lassign $entry iterm root
-  set inst [$iterm getInst]
-  if {[$inst findITerm GCLK] eq "NULL"} {
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
     continue
   }
-  if {![dict exists $leaves $root]} {
-    set points {}
-    foreach net [tree_nets $root] {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![is_buffer [$load getInst]]} {
-          lassign [$load getAvgXY] found x y
-          lappend points [list $net $x $y]
-        }
-      }
-    }
-    dict set leaves $root $points
-  }
-  set nearest ""
-  set distance 1e12
-  lassign [$iterm getAvgXY] found x y
-  foreach point [dict get $leaves $root] {
-    lassign $point net load_x load_y
-    if {abs($load_x - $x) + abs($load_y - $y) < $distance} {
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      set nearest $net
-    }
-  }
-  $iterm connect $nearest
-  lappend gates [list $iterm $root [register_clock_pins [[[$inst findITerm GCLK] getNet] getName]]]
-}
-refresh_timing
-
-# arrival of every tree net, and the places of its loads
-# The core clock's trunk, from its pin to its tap, is left out: gates hung there loaded the trunk and came
-# 2 ns early.
-proc net_arrivals {root} {
-  set found {}
-  foreach net [tree_nets $root] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" ? $root eq "clk_core" : [string match clock_trunk_* [[$driver getInst] getName]]} {
-      continue
-    }
-    set loads {}
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads $load
-      }
-    }
-    if {[llength $loads] == 0} {
-      continue
-    }
-    set places [lmap load $loads {lrange [$load getAvgXY] 1 2}]
-    lappend found [list $net [mean_arrival $loads] $places]
-  }
-  return $found
-}
-
-set targets {}
-set nets {}
-foreach entry $gates {
-  lassign $entry iterm root branch
-  if {![dict exists $targets $root]} {
-    dict set targets $root [mean_arrival [register_clock_pins $root]]
-    dict set nets $root [net_arrivals $root]
-  }
-}
-# The reach doubles only until some net is found. An early net nearby serves better than a timely one far
-# away: the trim session pads an early gate, while a gate hung 3 mm off came 1.2 ns late.
-set moves {}
-foreach entry $gates {
-  lassign $entry iterm root branch
-  set wanted [expr {[dict get $targets $root] - ([mean_arrival $branch] - [late_arrival $iterm])}]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_arrival -1e9
-  set span [expr {[[$block getDieArea] dx] + [[$block getDieArea] dy]}]
-  for {set reach [expr {$::env(BACK_HANG_REACH) * $dbu}]} {$reach < 2 * $span} {set reach [expr {2 * $reach}]} {
-    foreach candidate [dict get $nets $root] {
-      lassign $candidate net arrival places
-      if {$arrival > $wanted + $::env(BACK_HANG_TOLERANCE) || $arrival <= $best_arrival} {
-        continue
-      }
-      foreach place $places {
-        lassign $place load_x load_y
-        if {abs($load_x - $x) + abs($load_y - $y) <= $reach} {
-          set best $net
-          set best_arrival $arrival
-          break
-        }
-      }
-    }
-    if {$best ne ""} {
-      break
-    }
-  }
-  # A shallow clock, such as utopia_rx at 0.55 ns, can have no net early enough for a gate: the gate then
-  # joins its clock's earliest net.
-  if {$best eq ""} {
-    foreach candidate [dict get $nets $root] {
-      lassign $candidate net arrival places
-      if {$best eq "" || $arrival < $best_arrival} {
-        set best $net
-        set best_arrival $arrival
-      }
-    }
-    puts [format "clock gate %s: no net early enough, on the earliest" [[$iterm getInst] getName]]
-  }
-  lappend moves [list $iterm $best]
-  puts [format "clock gate %s: %d registers %.3f ns deep, wanted at %.3f ns, on %s at %.3f ns within %.0f um" \
-    [[$iterm getInst] getName] [llength $branch] [expr {[dict get $targets $root] - $wanted}] $wanted \
-    [$best getName] $best_arrival [expr {$reach / $dbu}]]
-}
-foreach move $moves {
-  lassign $move iterm net
-  $iterm disconnect
-  $iterm connect $net
-}
-# A net that the gates overload keeps its own loads, and its gates go in groups behind copies of its
-# driver, each group within twice a leaf cluster's extent. Copies that served gates 300 um apart had left
-# them 0.35 ns late.
-set hung {}
-foreach move $moves {
-  lassign $move iterm net
-  dict lappend hung [$net getName] $iterm
-}
-set splits 0
-dict for {name iterms} $hung {
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]
-      || [llength [$net getITerms]] <= $::env(BACK_CTS_CLUSTER_SIZE) + 1} {
+  set input [$inst findITerm CLK]
+  set branch [register_clock_pins [[$gated getNet] getName]]
+  if {[llength $branch] == 0} {
     continue
   }
-  set points {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $iterm $x $y]
-  }
-  set master [[$driver getInst] getMaster]
-  set input [[[$driver getInst] findITerm A] getNet]
-  foreach group [split_points $points $::env(BACK_CTS_CLUSTER_SIZE) [expr {2 * $::env(BACK_CTS_CLUSTER_DIAMETER) * $dbu}]] {
-    copy_driver $master $input $group
-    incr splits
-  }
+  set clock [lindex [get_full_name [get_property [get_pins [$input getName]] clocks]] 0]
+  lappend gates [list $inst $input [dict get $clock_roots $clock] $branch]
 }
-incr splits [split_fanout [clock_nets [dict keys $targets]]]
-array unset ::tree
-refresh_timing
-set errors {}
-set means {}
-foreach root [dict keys $targets] {
-  dict set means $root [mean_arrival [register_clock_pins $root]]
-}
+set means [root_means $gates]
+set late {}
 foreach entry $gates {
-  lassign $entry iterm root branch
+  lassign $entry inst input root branch
   set error [expr {[mean_arrival $branch] - [dict get $means $root]}]
-  lappend errors $error
-  if {abs($error) > $::env(BACK_LEAF_WINDOW)} {
-    puts [format "clock gate %s: registers %.3f ns off the mean, on %s" [[$iterm getInst] getName] $error \
-      [[$iterm getNet] getName]]
+  if {$error > $::env(BACK_LEAF_WINDOW)} {
+    lappend late [list $entry $error]
   }
 }
-if {[llength $errors] > 0} {
-  set errors [lsort -real $errors]
-  puts [format "clock gates: %d hung, %d copies for fanout, registers from %.3f to %.3f ns off their clock's mean" \
-    [llength $gates] $splits [lindex $errors 0] [lindex $errors end]]
+foreach item [lsort -real -decreasing -index 1 $late] {
+  lassign $item entry error
+  lassign $entry inst input root branch
+  set depth [expr {[mean_arrival $branch] - [late_arrival $input]}]
+  $input disconnect
+  refresh_timing
+  lassign [balance $input $root [list mean_arrival [register_clock_pins $root]] $depth [list mean_arrival $branch]] top error
+  array unset ::tree
+  puts [format "clock gate %s: %d registers %.3f ns deep, hung again on %s, %.3f ns off the mean" \
+    [$inst getName] [llength $branch] $depth [[$top getNet] getName] $error]
 }
+set padded [pad_in_rounds $gates "clock gates" $::env(BACK_HANG_TOLERANCE)]
+set means [root_means $gates]
+set errors [lsort -real [lmap entry $gates {
+  lassign $entry inst input root branch
+  expr {[mean_arrival $branch] - [dict get $means $root]}
+}]]
+puts [format "clock gates: %d hung again, %d buffers in front, registers from %.3f to %.3f ns off their clock's mean" \
+  [llength $late] $padded [lindex $errors 0] [lindex $errors end]]
 
 # port registers
 # The registers on each interface's port paths leave their leaves for a small tree of their own, which is
