@@ -290,3 +290,33 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - not run
      - not counted
      - not measured
+   * - make signoff, clean clone beside the lock, tree of 20f2245 with the route and ECO fixes (:doc:`back_end`)
+     - c7d0b5c
+     - GDS, sign-off (failed: parasitics on one tie net, setup, capacitance at one pin, cell area goal; ``check-clocks``: core skew 1.063 ns)
+     - -0.103 / -0.103 (sign-off)
+     - +22.788 (sign-off)
+     - +0.072 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 37,416 placed
+     - 782,872 (sign-off)
+   * - Gates on a tree of the builder's own, from the trunk's tap, fork buffer kept; routed with a scratch global route that let one gcell's overflow stand and ran no repairs (:doc:`back_end`)
+     - 05b1353 without its last two changes (working copy)
+     - detailed route and extraction (``check-clocks``: core skew 0.877 ns, insertion 2.782 ns)
+     - not timed
+     - not timed
+     - not timed
+     - 1 (one gcell)
+     - not run
+     - not counted
+     - not measured
+   * - Gates on a tree of the builder's own, fork buffer taken out, late gates hung again in the trim; the flow's own stages from the placed database of 20f2245 (:doc:`back_end`)
+     - 05b1353 (working copy)
+     - detailed route and extraction (``check-clocks``: core skew 0.644 ns, insertion 2.564 ns, every port window met)
+     - +0.19 at global route
+     - not timed
+     - -0.07 at global route, before the ECO's hold repair
+     - 0
+     - 0 router violations
+     - not counted
+     - 740,646 (after global route)

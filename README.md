@@ -29,9 +29,10 @@ area. It is **not signed off**. Its column gives the clean clone of 25491e8 plac
 lock, whose `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` ran every check in 114
 minutes: SIGNOFF FAIL on `clocks` alone (the clock slew at 17 register pins; 28 checks passed,
 `lock` compared, DRC and LVS clean), and of the own checks `check-clocks` failed (core skew,
-core insertion delay, voice_tx port window) while every other passed. Later commits address
-those misses (Status below). runs/back_end.rst and runs/runs.rst hold the records, and
-runs/signoff.csv the figures of the 1.0 run.
+core insertion delay, voice_tx port window) while every other passed. The later clean clone of
+c7d0b5c failed on four other checks, and 05b1353 changes the clock tree (Status below).
+runs/back_end.rst and runs/runs.rst hold the records, and runs/signoff.csv the figures of the
+1.0 run.
 
 | Target | 1.0, 4b28c0f | 1.1 candidate: clean clone of 25491e8, not signed off | Source |
 |---|---|---|---|
@@ -94,30 +95,35 @@ insertion delay, and the voice_tx port window.
 
 Release 1.1, open:
 
-- Core skew (`check-clocks`, 0.6 ns): three tree structures with the gates have missed it, and
-  it stands in signoff/pending with its best figure. Gates hung one by one on the register tree
-  (first gated layout, RTL c1b7d1c with the flow of 207887f): 0.662 ns, the best. Gate trees of
-  their own for regions of 24 gates (clean clone of 25491e8): 1.155 ns, the gate trees' long
-  upper wires making their registers up to 0.7 ns late once extracted, where the tree stage's
-  placement estimate had read a spread of 0.51 ns. Gates one by one again, with the leaves that
-  they leave early padded (clean clone of 20f2245, routed and extracted, before its ECO):
-  1.126 ns, with gates still 0.66 ns early after the trim's four rounds of one buffer and others
-  0.46 ns late. A tree under every gate with the first hanging (70ea681) was stopped in its leaf
-  step after an hour. What limits it: the gates are balanced against a mean that their own
-  hanging moves (runs/back_end.rst). The limit is the specification's and stays.
-- Core insertion delay (2.7 ns): 2.392 ns on the first gated layout, 2.915 and 2.891 ns on the two
-  later structures.
-- Clock slew at register pins (sign-off `clocks`, 150 ps at the typical corner): 213.5 ps at 17
-  pins on the run of 25491e8, below one gate whose builder tree left its leaves 600 to 740 um
-  from their buffer. 44ef05a gives such registers a leaf buffer of their own; its placement
-  estimate had no pin over 150 ps, and no extracted layout of it exists yet.
-- Port windows (150 ps): voice_tx 350 ps on the run of 25491e8 and voice_rx 438 ps on that of
-  20f2245, against 108 ps (voice_tx) at worst on the first gated layout.
-- Global route: a clean clone of 44ef05a stopped in the global route stage with GRT-0232 in the
-  reroute of `repair_design`; 9d2c688 routes every net again and repairs again when that happens
-  (tried on the same tree database, no overflow). The clean clone of 20f2245 stopped in the ECO
-  on a net name with brackets; the ECO now takes the net from the timer's object (tried on that
-  clone's routed database). No layout has been through both fixes to sign-off.
+- The latest clean-clone run, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` of c7d0b5c
+  (188 minutes), gave SIGNOFF FAIL on four checks, each in signoff/pending: `parasitics` (one
+  tie net's extracted network is open across a 0.96 um wrong-way Metal2 jog, while its wire and
+  LVS are whole), `slack` (func setup -0.103 ns at the slow corner, left by the ECO after the
+  detailed routes), `electrical` (613.6 fF on one pin against 600 fF) and `goals` (cell area
+  782,872 um2 against 760,000). `clocks` passed there, with no register clock pin over its slew
+  limit. Of the own checks `check-clocks` failed (core skew 1.063 ns, insertion 2.819 ns, voice_rx
+  window 431 ps) and every other passed; power was 32.8 mW with 37,416 placed cells.
+- Core skew (`check-clocks`, 0.6 ns): four tree structures with the gates have missed it, and it
+  stands in signoff/pending with its best figure. The first three took the gates off their root
+  and hung each one on the register tree: 0.662 ns on the first gated layout (RTL c1b7d1c, flow
+  207887f), 1.155 ns with gate trees of their own for regions of 24 gates (clean clone of
+  25491e8) and 1.126 ns one by one with the early leaves padded (clean clone of 20f2245, before
+  its ECO). 05b1353 leaves the gates on the root, so that the tree builder gives them a tree of
+  their own beside the register tree, takes out the builder's buffer in front of the register
+  tree, and hangs again each gate that comes late. Its tree, routed and extracted on the placed
+  database of 20f2245, read a core skew of 0.644 ns, the best: 24 registers behind three read
+  gates of the playout ring banks, beside the ring macros, came 0.43 ns after the core's mean
+  once extracted. Without them the core would span about 0.53 ns. A clock ECO
+  on the routed database for such gates is the next step (runs/back_end.rst). The limit is the
+  specification's and stays.
+- Core insertion delay (2.7 ns) and the port windows (150 ps): the same extracted tree of
+  05b1353 met both (core 2.564 ns; voice_rx 124 ps, voice_tx 112 ps), where the clean clones of
+  25491e8, 20f2245 and c7d0b5c missed them (2.82 to 2.92 ns; voice_tx 350 ps, voice_rx 438 and
+  431 ps). No sign-off run of 05b1353 exists yet.
+- Global route: the tree of 05b1353 routed with no overflow. The tree just before it (fork
+  buffer kept) ended its first global route with one gcell one track over, and in a scratch
+  copy that let the overflow stand, the router stopped on GRT-0183 and aborted the tool in the
+  routes after the repairs, so the stage's stop on overflow stays.
 - A broken update term of the context queue's lock-field gate in `channel_context` passes every
   bench run (19 of 19); a private formal comparison of the unit against release 1.0 caught it.
   The bench is locked, so this stays a known gap of the bench.
