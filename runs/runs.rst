@@ -320,3 +320,13 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - 0 router violations
      - not counted
      - 740,646 (after global route)
+   * - Clock ECO trial on the routed database of the row above: 29 late gates moved at once, from extracted arrivals (:doc:`back_end`)
+     - 05b1353 with a copy of the ECO stage, not kept
+     - ECO and extraction (``check-clocks``: core skew 0.711 ns)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 router violations
+     - not counted
+     - not measured

@@ -113,8 +113,10 @@ Release 1.1, open:
   tree, and hangs again each gate that comes late. Its tree, routed and extracted on the placed
   database of 20f2245, read a core skew of 0.644 ns, the best: 24 registers behind three read
   gates of the playout ring banks, beside the ring macros, came 0.43 ns after the core's mean
-  once extracted. Without them the core would span about 0.53 ns. A clock ECO
-  on the routed database for such gates is the next step (runs/back_end.rst). The limit is the
+  once extracted. Without them the core would span about 0.53 ns. A first clock ECO on that
+  routed database, which moved 29 late gates at once from arrivals read once, made it 0.711 ns
+  (one gate overshot, and the nets it loaded came later), and was not kept; a clock ECO has to
+  read the arrival after each move (runs/back_end.rst). The limit is the
   specification's and stays.
 - Core insertion delay (2.7 ns) and the port windows (150 ps): the same extracted tree of
   05b1353 met both (core 2.564 ns; voice_rx 124 ps, voice_tx 112 ps), where the clean clones of
