@@ -330,3 +330,13 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - 0 router violations
      - not counted
      - not measured
+   * - make signoff, clean clone beside the lock, gates on a tree of the builder's own; release 1.1 (:doc:`back_end`)
+     - 05b1353
+     - GDS, SIGNOFF PASS (``check-clocks``: core skew 0.635 ns missed)
+     - +0.143 / 0.0 (sign-off)
+     - +22.096 (sign-off)
+     - +0.068 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 35,231 placed
+     - 748,540 (sign-off)

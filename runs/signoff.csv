@@ -1,16 +1,16 @@
 name,figure,value
 zenith_sar,bench_rx_cycles_per_cell,38
 zenith_sar,bench_tx_cycles_per_cell,53
-zenith_sar,cell_area_um2,818683
+zenith_sar,cell_area_um2,748540
 zenith_sar,core_area_um2,3.25307e+06
 zenith_sar,die_area_um2,3.39679e+06
 zenith_sar,excepted_endpoints,504
 zenith_sar,exceptions,30
-zenith_sar,hold_slack_ns,0.074441
+zenith_sar,hold_slack_ns,0.068168
 zenith_sar,max_delays_ns,48.333
 zenith_sar,period_ns,8.333
-zenith_sar,power_mw,55.553
-zenith_sar,setup_slack_ns,0.313748
-zenith_sar,synth_cells,41445
-zenith_sar,timed_endpoints,31086
-zenith_sar,wire_length_um,3.58189e+06
+zenith_sar,power_mw,24.7844
+zenith_sar,setup_slack_ns,0.143318
+zenith_sar,synth_cells,26250
+zenith_sar,timed_endpoints,31880
+zenith_sar,wire_length_um,3.18739e+06

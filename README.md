@@ -25,16 +25,16 @@ and every own check passed. There is one level, `zenith_sar`, so flat timing acr
 does not apply.
 
 Release 1.1 gates the clocks of the enable registers and shares the tie cells, for power and
-area. It is **not signed off**. Its column gives the clean clone of 25491e8 placed beside the
-lock, whose `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` ran every check in 114
-minutes: SIGNOFF FAIL on `clocks` alone (the clock slew at 17 register pins; 28 checks passed,
-`lock` compared, DRC and LVS clean), and of the own checks `check-clocks` failed (core skew,
-core insertion delay, voice_tx port window) while every other passed. The later clean clone of
-c7d0b5c failed on four other checks, and 05b1353 changes the clock tree (Status below).
-runs/back_end.rst and runs/runs.rst hold the records, and runs/signoff.csv the figures of the
-1.0 run.
+area, and is declared at 05b1353. A clean clone of 05b1353 placed beside the lock ran `make
+signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` in 232 minutes and gave **SIGNOFF PASS** (29
+checks passed, `lock` compared; frozen, rebuilt, levels, faults and record not applicable). Of the
+own checks, `check-clocks` missed the core skew, 0.635 ns against 0.6 ns, and every other passed.
+The core skew stands in signoff/pending after four tree structures (Status below), so release 1.1
+is not fully signed off. Its column gives that run. runs/back_end.rst and runs/runs.rst hold the
+records, and runs/signoff.csv the figures of the 05b1353 run (the 1.0 figures are in its history
+at 4b28c0f).
 
-| Target | 1.0, 4b28c0f | 1.1 candidate: clean clone of 25491e8, not signed off | Source |
+| Target | 1.0, 4b28c0f | 1.1, 05b1353 (clean clone, SIGNOFF PASS, check-clocks missed on the core skew) | Source |
 |---|---|---|---|
 | Function of requirement 1, self-checking bench | all 12 runs pass on the RTL (the nine model-table cases share one), and on the synthesized and final netlists from four start states each | all 12 runs pass on the RTL; the netlists pass from four start states each | sign-off `bench`, `gatesim` |
 | Throughput, at most 64 core cycles per cell | rx 38, tx 53 | rx 38, tx 53 | figures of `test=workload` |
@@ -45,22 +45,22 @@ runs/back_end.rst and runs/runs.rst hold the records, and runs/signoff.csv the f
 | No control output unknown after reset (four-state) | passes | passes | `make checks` |
 | Starting utilization 53% | 53.06% of the L core | **51.04%** on the same frozen outline, since the gating took cells out | `check-final-floorplan` |
 | Frozen outline, at most 3,396,790 um2 | 2,181.12 x 1,557.36 um, 3,396,789 um2 | the same | sign-off `goals` |
-| Setup met in func and shift, slow corner with OCV | func +0.314 ns, shift +22.691 ns | func +0.328 ns, shift +22.612 ns | sign-off `slack` |
-| Hold met, fast corner too | +0.074 ns at the fast corner | +0.052 ns at the fast corner | sign-off `slack` |
-| Recovery and removal on every reset pin, both corners | recovery +4.138 ns (slow), removal +0.182 ns (fast) | recovery +5.201 ns (slow), removal +0.195 ns (fast) | sign-off `slack` |
-| Skew within 0.6 ns per domain, insertion at most 2.7 ns | core 0.474 / 2.390 ns, fabric 0.057 / 1.067, utopia_rx 0.204 / 0.698, utopia_tx 0.346 / 1.229, netref 0.003 / 0.265 | **core 1.155 (missed) / 2.915 ns (missed)**, fabric 0.046 / 1.032, utopia_rx 0.197 / 0.810, utopia_tx 0.260 / 1.195, netref 0.003 / 0.322 | `check-clocks`, slow corner, extracted |
-| Clock slew at register pins, 150 ps at the typical corner | met | **missed: 213.5 ps, 17 of 6,856 pins over** (one gate's tree) | sign-off `clocks` |
-| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers within 150 ps of their mean | met; port registers within 23 ps (utopia_rx), 58 (utopia_tx), 101 (voice_rx), 144 (voice_tx) and 27 ps (AHB) | budgets met; port registers within 20, 103, 140, **350 (voice_tx, missed)** and 23 ps | sign-off `sdc`, `slack`, `clocks`; `check-clocks` |
-| Slew, capacitance, fanout | worst slew 0.545 ns against 0.595 ns, worst capacitance 264 fF against 300 fF | worst slew 0.544 ns against 0.595 ns; no pin over its limit at any corner | sign-off `electrical` |
-| Static IR drop within 3% | 0.061% VSS, 0.043% VDD, fed at the block's TopMetal1 pins as ideal sources, so an estimate of the block's own share | 0.055%, the same estimate | sign-off `ir` |
-| DC electromigration | worst 0.191 of the limit (VSS Metal1) | worst 0.218 of the limit (VDD Metal1) | `check-em` |
+| Setup met in func and shift, slow corner with OCV | func +0.314 ns, shift +22.691 ns | func +0.143 ns, shift +22.096 ns | sign-off `slack` |
+| Hold met, fast corner too | +0.074 ns at the fast corner | +0.068 ns at the fast corner | sign-off `slack` |
+| Recovery and removal on every reset pin, both corners | recovery +4.138 ns (slow), removal +0.182 ns (fast) | met at both corners | sign-off `slack` |
+| Skew within 0.6 ns per domain, insertion at most 2.7 ns | core 0.474 / 2.390 ns, fabric 0.057 / 1.067, utopia_rx 0.204 / 0.698, utopia_tx 0.346 / 1.229, netref 0.003 / 0.265 | **core 0.635 (missed) / 2.548 ns**, fabric 0.090 / 1.019, utopia_rx 0.133 / 0.837, utopia_tx 0.280 / 1.346, netref 0.003 / 0.316 | `check-clocks`, slow corner, extracted |
+| Clock slew at register pins, 150 ps at the typical corner | met | met (worst 75.2 ps) | sign-off `clocks` |
+| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers within 150 ps of their mean | met; port registers within 23 ps (utopia_rx), 58 (utopia_tx), 101 (voice_rx), 144 (voice_tx) and 27 ps (AHB) | budgets met; port registers within 45, 77, 126, 110 and 20 ps | sign-off `sdc`, `slack`, `clocks`; `check-clocks` |
+| Slew, capacitance, fanout | worst slew 0.545 ns against 0.595 ns, worst capacitance 264 fF against 300 fF | no pin over its limit at any corner | sign-off `electrical` |
+| Static IR drop within 3% | 0.061% VSS, 0.043% VDD, fed at the block's TopMetal1 pins as ideal sources, so an estimate of the block's own share | 0.101%, the same estimate | sign-off `ir` |
+| DC electromigration | worst 0.191 of the limit (VSS Metal1) | worst 0.303 of the limit (VDD Metal1) | `check-em` |
 | No TopMetal2 shape (TM2.bR) | none in the GDS | none in the GDS | `check-topmetal2` |
 | Scan chains shift on the final netlist | all 12 chains (6,856 flops) return their patterns | all 12 chains return their patterns | `check-scan` |
 | No clock gate's enable from an input port | (no such check) | passes, 399 gates | `check-gate-enables` |
-| About 31,000 placed cells (corrected plan: about 46,000) | 47,063 placed (31,654 logic cells at synthesis, 6,856 flops, 6,062 tie cells) | 35,484 placed (24,063 logic cells at synthesis, 6,856 flops, 399 clock gates, 1,343 tie cells) | sign-off `size`, final database |
-| 1.1: power at most 36.0 mW (typical corner, workload) | 55.6 mW | 25.0 mW | sign-off `power`, `goals` |
-| 1.1: cell area at most 760,000 um2 | 818,683 um2 | 752,648 um2 | sign-off `goals` |
-| 1.1: placed cells at most 41,000 | 47,063 | 35,484 | sign-off `goals` |
+| About 31,000 placed cells (corrected plan: about 46,000) | 47,063 placed (31,654 logic cells at synthesis, 6,856 flops, 6,062 tie cells) | 35,231 placed (24,063 logic cells at synthesis, 6,856 flops, 399 clock gates, 1,343 tie cells) | sign-off `size`, final database |
+| 1.1: power at most 36.0 mW (typical corner, workload) | 55.6 mW | 24.8 mW | sign-off `power`, `goals` |
+| 1.1: cell area at most 760,000 um2 | 818,683 um2 | 748,540 um2 | sign-off `goals` |
+| 1.1: placed cells at most 41,000 | 47,063 | 35,231 | sign-off `goals` |
 | DRC, LVS, antennas, routing | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | DRC clean, LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Equivalence and RTL comparison | pass | pass | sign-off `equiv`, `rtl` |
 | Clock-domain crossings | every crossing with a listed scheme | every crossing with a listed scheme (13 of 13) | sign-off `crossings` |
@@ -68,6 +68,9 @@ runs/back_end.rst and runs/runs.rst hold the records, and runs/signoff.csv the f
 Pictures of the placed, clock-tree and routed stages of the 1.0 run (`make pictures`) are in
 runs/placed.png, runs/clock_tree.png and runs/routed.png, and the global router's congestion
 around the macro rows (`make congestion`) in runs/congestion.txt.
+Those of the release 1.1 run of 05b1353 are runs/gated_placed_05b1353.png,
+runs/gated_clock_tree_05b1353.png, runs/gated_routed_05b1353.png and
+runs/gated_layout_05b1353.png.
 
 ## RTL freeze and outline
 
@@ -87,45 +90,35 @@ alone in new OpenSTA sessions and gave sign-off's worst setup and hold slack wit
 slow, typical and fast corners (runs/views.rst). Release 1.0 stays buildable from 4b28c0f.
 
 Release 1.1 (clock gating and shared tie cells, the targets in signoff/zenith_sar.toml as goals)
-is not declared: its clean-clone run of 25491e8 met the three targets (25.0 mW, 752,648 um2,
-35,484 placed cells) and every check but the clock slew at 17 register pins, the core skew and
-insertion delay, and the voice_tx port window.
+is declared at 05b1353, the same configuration. Its clean-clone `make signoff` gave SIGNOFF PASS
+and met the three targets (24.8 mW, 748,540 um2, 35,231 placed cells); every own check passed but
+`check-clocks` on the core skew (0.635 ns against 0.6 ns), which is listed in signoff/pending
+after four tree structures. The hand-off views of `make views` at 05b1353 come from that run.
+Release 1.0 stays the fully signed-off release.
 
 ## Status
 
 Release 1.1, open:
 
-- The latest clean-clone run, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` of c7d0b5c
-  (188 minutes), gave SIGNOFF FAIL on four checks, each in signoff/pending: `parasitics` (one
-  tie net's extracted network is open across a 0.96 um wrong-way Metal2 jog, while its wire and
-  LVS are whole), `slack` (func setup -0.103 ns at the slow corner, left by the ECO after the
-  detailed routes), `electrical` (613.6 fF on one pin against 600 fF) and `goals` (cell area
-  782,872 um2 against 760,000). `clocks` passed there, with no register clock pin over its slew
-  limit. Of the own checks `check-clocks` failed (core skew 1.063 ns, insertion 2.819 ns, voice_rx
-  window 431 ps) and every other passed; power was 32.8 mW with 37,416 placed cells.
-- Core skew (`check-clocks`, 0.6 ns): four tree structures with the gates have missed it, and it
-  stands in signoff/pending with its best figure. The first three took the gates off their root
-  and hung each one on the register tree: 0.662 ns on the first gated layout (RTL c1b7d1c, flow
-  207887f), 1.155 ns with gate trees of their own for regions of 24 gates (clean clone of
-  25491e8) and 1.126 ns one by one with the early leaves padded (clean clone of 20f2245, before
-  its ECO). 05b1353 leaves the gates on the root, so that the tree builder gives them a tree of
-  their own beside the register tree, takes out the builder's buffer in front of the register
-  tree, and hangs again each gate that comes late. Its tree, routed and extracted on the placed
-  database of 20f2245, read a core skew of 0.644 ns, the best: 24 registers behind three read
-  gates of the playout ring banks, beside the ring macros, came 0.43 ns after the core's mean
-  once extracted. Without them the core would span about 0.53 ns. A first clock ECO on that
-  routed database, which moved 29 late gates at once from arrivals read once, made it 0.711 ns
-  (one gate overshot, and the nets it loaded came later), and was not kept; a clock ECO has to
-  read the arrival after each move (runs/back_end.rst). The limit is the
-  specification's and stays.
-- Core insertion delay (2.7 ns) and the port windows (150 ps): the same extracted tree of
-  05b1353 met both (core 2.564 ns; voice_rx 124 ps, voice_tx 112 ps), where the clean clones of
-  25491e8, 20f2245 and c7d0b5c missed them (2.82 to 2.92 ns; voice_tx 350 ps, voice_rx 438 and
-  431 ps). No sign-off run of 05b1353 exists yet.
-- Global route: the tree of 05b1353 routed with no overflow. The tree just before it (fork
-  buffer kept) ended its first global route with one gcell one track over, and in a scratch
-  copy that let the overflow stand, the router stopped on GRT-0183 and aborted the tool in the
-  routes after the repairs, so the stage's stop on overflow stays.
+- Core skew (`check-clocks`, 0.6 ns): 0.635 ns on the release run of 05b1353 (core registers
+  1.914 to 2.548 ns), the best of four tree structures with the gates, and it stands in
+  signoff/pending. The first three took the gates off their root and hung each one on the
+  register tree: 0.662 ns on the first gated layout (RTL c1b7d1c, flow 207887f), 1.155 ns with gate
+  trees of their own for regions of 24 gates (clean clone of 25491e8), and 1.126 ns one by one
+  with the early leaves padded (clean clone of 20f2245, before its ECO; 1.063 ns on the final
+  layout of c7d0b5c). 05b1353 leaves the gates on the root, so that the tree builder gives them a
+  tree of their own beside the register tree, takes out the builder's buffer in front of the
+  register tree, and hangs again each gate that comes late. What is left is three read gates of
+  the playout ring banks, beside the ring macros, whose registers come about 0.43 ns after the
+  core's mean once extracted; without them the core would span about 0.53 ns. A first clock ECO
+  on the routed database, which moved 29 late gates at once from arrivals read once, made it
+  0.711 ns and was not kept; a clock ECO has to read the arrival after each move
+  (runs/back_end.rst). The limit is the specification's and stays.
+- The tree stage of 05b1353 takes 107 to 110 minutes, about 90 of them hanging 362 gates again
+  one by one.
+- The clean clone of c7d0b5c (the tree before) had failed `parasitics` on one shared tie net,
+  whose extracted network was open across a 0.96 um wrong-way Metal2 jog while its wire and LVS
+  were whole. The run of 05b1353 had no such net, but the extraction of such jogs is not mended.
 - A broken update term of the context queue's lock-field gate in `channel_context` passes every
   bench run (19 of 19); a private formal comparison of the unit against release 1.0 caught it.
   The bench is locked, so this stays a known gap of the bench.
@@ -135,8 +128,7 @@ Release 1.1, open:
   53% again would mean a new outline, which the release keeps.
 - Mutant 11 of the gated RTL's draw (bit 7 of the tx packer's header CRC) survives every bench
   run; the bench is locked for this release, so it has no new test (runs/mutants.rst).
-- The worst paths and the power table by group of a signing run are recorded for the run of
-  25491e8 (runs/back_end.rst); no signing run of release 1.1 exists.
+- The worst paths and the power table by group of the release run are in runs/back_end.rst.
 - The Liberty views now agree with the flat paths within 0.7 ps on every output of the 4b28c0f
   layout (603afc1, runs/views.rst): a report ahead of `write_timing_model` had counted each
   output's load twice, 82 ps at slow and 34 ps at fast on `voice_rx_valid`.
