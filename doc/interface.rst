@@ -279,7 +279,9 @@ Polling
 -------
 
 On both ports the block polls PHYs 0, 1, 2 and 3 in turn, one address per cycle, whether a cell
-is being moved or not. Only the selection cycle interrupts the sequence. The block drives
+is being moved or not, and a selection cycle takes the place of one poll. The receive port
+skips the address that was due in the selection cycle. The transmit port goes on after it with
+the address that was due in the selection cycle, so no address is skipped. The block drives
 ``addr`` = N in cycle c, and PHY N answers ``clav`` in cycle c+1. On receive,
 ``utopia_rx_clav`` = 1 means that the PHY holds a whole cell. On transmit, ``utopia_tx_clav`` =
 1 means that the PHY can take a whole cell. After its reset a port drives 5'h1F for one more
@@ -290,7 +292,8 @@ Receive
 
 The block selects a PHY that answered ``utopia_rx_clav`` = 1, and only when the rx cell FIFO
 has a free slot for it, so no cell is refused at the port for lack of space. PHYs with a cell
-are selected in turn, starting after the PHY selected last. The answer of the PHY that is
+are selected in turn, starting after the PHY selected last. After a reset or hold of the port
+the first choice starts as if PHY 0 had been selected last. The answer of the PHY that is
 being selected or received is ignored, so a PHY is selected again only after a poll made
 after the last enabled cycle of its previous cell has answered 1. There is no pause inside a
 cell, and ``utopia_rx_enb_n`` is 1 for at least one cycle between cells.
@@ -334,7 +337,8 @@ Transmit
 
 A cell for PHY N is sent only when N has answered ``utopia_tx_clav`` = 1 since its previous
 cell. The cells of one PHY leave in the order they were queued. PHYs that have a cell and have
-answered ``utopia_tx_clav`` = 1 are served in turn.
+answered ``utopia_tx_clav`` = 1 are served in turn, starting after the PHY served last. After a
+reset or hold of the port the first choice starts as if PHY 3 had been served last.
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +421,9 @@ entries, and when it is full the playout scan waits too.
 voice_tx
 --------
 
-``voice_tx_ready`` is 0 while the core is in reset and while the hardware sweep runs. Apart
-from those times the block may hold it at 0 for a few cycles when the pool port is taken by
-the packer. The DSP cluster may drop ``voice_tx_valid`` between the words of a packet. Unused
+``voice_tx_ready`` is 0 while the core is in reset, while the hardware sweep runs and in the
+cycle after the sweep ends. Apart from those times it is 0 for at most one cycle at a time,
+when the pool port is taken by the packer, at any ``VCC_COUNT`` and packet mix. The DSP cluster may drop ``voice_tx_valid`` between the words of a packet. Unused
 low octets of the last payload word are ignored.
 
 A packet is discarded in any of these cases. All of its words are still taken, nothing is
@@ -470,9 +474,13 @@ The register port is an AHB-Lite slave on the fabric clock. A transfer starts at
 ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 (NONSEQ or SEQ). IDLE and BUSY
 transfers get a zero-wait OKAY response. Only 32-bit transfers (``ahb_hsize`` = 2) to
 word-aligned addresses are supported. The master must accept any number of wait states. A
-register access crosses into core and back through two synchronizers and takes 6 or 7 wait
-states, depending on the phase of the two clocks (7 in 246 of 299 transfers of the register
-unit testbench, 6 in the rest). A table command waits in addition for the table access.
+register access crosses into core and back through two synchronizers. When its address phase
+is sampled 3 or more fabric cycles after the end of the previous transfer, it takes 6 or 7
+wait states, depending on the phase of the two clocks (7 in 246 of 299 transfers of the
+register unit testbench, 6 in the rest). An access that comes sooner waits until the core has
+dropped the previous acknowledge, so it takes up to 10 wait states: 8 to 10 when its address
+phase is sampled at the edge that ends the previous transfer, 7 to 9 one edge later, and 6 to 8
+two edges later. A table command waits in addition for the table access.
 
 Every register, counter and table access is carried out in the core clock domain through a
 request and acknowledge handshake. ``ahb_hreadyout`` is 0 during the data phase until the
@@ -637,7 +645,9 @@ empty slots. Software should write the other bits as 0. A table read returns the
      - lock state: 0 unlocked, n above 0 locked after n-1 packets in a row outside the window
      - writer
    * - [31:24]
-     - slot 3: [7] full, [6] 0, [5:0] LI of the packet held
+     - slot 3: [7] full, [6] 0, [5:0] LI of the packet held. A slot that holds no packet,
+       and one whose packet has been queued for release or is being read, reads 8'h00, because
+       the full bit falls at the scheduler's decision.
      - writer sets full, scheduler clears it
    * - [23:16]
      - slot 2, as slot 3
@@ -691,8 +701,8 @@ not include it yet. IRQ_STATUS bit 4 is set when a counter reaches 16'hFFFF.
      - ``rx_packets_dropped``
      - A packet discarded for no valid CID lane, LI above 44, UUI above 15, channel disabled,
        channel busy with an open packet of another VCC, sequence outside the window, or slot
-       not empty, and an accepted packet ended by an abort or by a table write of its
-       context
+       not empty, and an accepted packet ended by an abort or written into no slot after a
+       table write of its context, counted at the packet's own end
    * - 6
      - ``rx_packets_late``
      - A packet completed into no slot because its claim was cancelled at a tick
@@ -768,9 +778,10 @@ order is stated to be free.
        completion.
    * - AHB table write of a context during traffic
      - The write is granted only in a cycle in which no context read returns. Packets of the
-       channel still in flight complete into no slot and are counted in
-       ``rx_packets_dropped``, also when a tick has already cancelled their claim, and their
-       lock decisions are discarded. Packets already queued
+       channel still in flight keep their hold on the channel until their own last payload or
+       abort. They then complete into no slot and are counted in ``rx_packets_dropped``, also
+       when a tick has already cancelled their claim, and their lock decisions are discarded.
+       Packets already queued
        for release are still played. The channel restarts unlocked.
    * - AHB table command during the hardware sweep
      - The transfer waits until the sweep ends and is then carried out.
@@ -825,4 +836,6 @@ order is stated to be free.
        unless the fabric side has already seen the acknowledge.
    * - Fabric reset during a transfer
      - A write is carried out once or not at all. A read is lost, and if it was a counter the
-       counter may have been cleared.
+       counter may have been cleared. A TABLE_COMMAND write that waits for the sweep is still
+       carried out after the sweep, and the first access after the reset waits until it is
+       done.

@@ -449,8 +449,10 @@ The models needed the following rules. Rules 1 to 3 are not stated in the specif
    for that sequence number.
 #. A packet whose claim is cancelled still writes its payload into its old slot. This is safe
    because no other packet can claim the slot before the packet's last ring write.
-#. Only a packet that has changed the context holds its channel against the other VCCs. A packet
-   discarded under rule 1 or 2 of the slot decision does not.
+#. A packet holds its channel against the other VCCs from its header to its last payload or
+   abort if it was accepted, or if it reached rule 3 or 4 of the slot decision in a locked
+   channel, even when it was discarded there. A packet discarded under rule 1 or 2 holds
+   nothing.
 #. The scheduler passes over a channel whose lock packet or unlock decision is not yet written,
    including the cycle in which that packet's completion is written.
 #. A header is not decided in the cycle after a last payload's decision, when the packet is at P6

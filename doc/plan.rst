@@ -97,7 +97,9 @@ slot is s modulo 4. The writer decides on each header by the first rule that app
 
 #. The packet is discarded, and nothing in the context changes, if its VCC's lane is not
    valid, its LI exceeds 44, its UUI exceeds 15, its channel is disabled, or another VCC still
-   has an open packet on the channel.
+   has an open packet on the channel. A packet is open from its header to its last payload or
+   abort if it was accepted, or if it reached rule 3 or 4 in a locked channel, even when it was
+   discarded there. A packet discarded by rule 1 or 2 holds nothing.
 #. In an unlocked channel the packet is discarded, and the channel stays unlocked, if its slot
    is queued for release or being read. Otherwise it is accepted and locks the channel. The
    playout sequence is set to s - 1 (modulo 16), the timer to the period and the count of missed
@@ -309,8 +311,9 @@ core's copies of the domain's pointers are at 0.
   FIFO are lost, at most 8. Packets in the pool are kept, and each VCC can go on queueing up
   to its 16 buffers.
 * While netref is held, the playout tick comes from the core divider (TICK_DIVIDER) and
-  playout goes on. The divider starts a full period when the hold asserts, and the netref
-  count starts a full period when it is released. After a core reset the first ticks come
+  playout goes on. The divider starts a full period when the hold asserts. After the
+  release the first tick from netref comes one netref cycle later than a full TICK_PRESCALE
+  period counted from the release. After a core reset the first ticks come
   from the divider until netref has been seen running.
 
 Reset of one domain

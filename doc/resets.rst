@@ -36,7 +36,8 @@ Reset of one domain
      - 3 fabric cycles (37.5 ns)
      - The AHB-Lite slave, the fabric side of the register handshake and ``ahb_irq``
      - Every core register, counter and table. An interrupted write is carried out once or not
-       at all, and an interrupted read is lost.
+       at all, and an interrupted read is lost. The first access after the reset waits until an
+       interrupted table command has been carried out, at most until the sweep ends.
    * - ``rst_utopia_rx_n``
      - 3 utopia_rx cycles (60 ns)
      - The receive port and the write side of the rx FIFO. The core flushes the read side.
@@ -51,7 +52,9 @@ Reset of one domain
    * - ``rst_netref_n``
      - 3 netref cycles (366 ns)
      - The netref toggle flop and its reset synchronizer
-     - Everything else. The core holds netref, as for a clock stop, and playout goes on.
+     - Everything else. The core holds netref, as for a clock stop, and playout goes on. The
+       reset can move the tick by up to one netref cycle, or by up to one TICK_DIVIDER period
+       while netref is held.
 
 A reset clears the flops of its own domain at the pin, so a minimum length is set by the
 crossings that carry the reset into other domains. The core reset must reach the fabric side,
@@ -99,7 +102,8 @@ back into core. No other domain is reset.
    * - netref
      - 64 core cycles (533 ns)
      - Tick from TICK_DIVIDER, which starts a full period when the hold asserts
-     - Tick from TICK_PRESCALE, which starts a full period at the release
+     - Tick from TICK_PRESCALE, the first one a full period and one netref cycle after the
+       release
 
 STATUS bits 1 to 3 show each hold while it lasts. A hold that the monitor asserts while the port
 reset is released, after the clock has been seen since that reset, is a clock stop. It is
