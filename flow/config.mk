@@ -32,9 +32,6 @@ export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 export CORE_UTILIZATION = 53
-# outline frozen at the RTL freeze
-export DIE_WIDTH = 2181.12
-export DIE_HEIGHT = 1557.36
 export CORE_ASPECT_RATIO = 1.4
 export NOTCH_WIDTH_FRACTION = 0.30
 export NOTCH_HEIGHT_FRACTION = 0.40

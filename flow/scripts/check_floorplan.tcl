@@ -82,12 +82,7 @@ foreach inst [[[$start getChip] getBlock] getInsts] {
   set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-# The outline was sized at 53% for release 1.0's netlist (53.06%) and is frozen. Release 1.1 takes cells
-# out on the same outline, so its start sits lower; a start above 54% would mean the L is too small.
-judge [expr {$utilization <= 54.0}] [format "starting utilization %.2f%% of the L-shaped core, at most 54%%" $utilization]
-if {$utilization < 52.0} {
-  puts [format "NOTE starting utilization %.2f%%, below the 53%% that sized the frozen outline" $utilization]
-}
+judge [expr {abs($utilization - 53.0) <= 1.0}] [format "starting utilization %.2f%% of the L-shaped core" $utilization]
 
 # macros
 set macros {}

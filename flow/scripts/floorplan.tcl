@@ -52,13 +52,8 @@ set b [expr {-2.0 * ($margin_y + $margin_x / $aspect)}]
 set c [expr {4.0 * $margin_x * $margin_y - $target_area}]
 set exact_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-# The outline was frozen with the RTL at the size that this gave then. A later netlist one site wider
-# moved the die off the frozen outline, so the frozen size is used and the utilization follows.
-set width $::env(DIE_WIDTH)
-set height $::env(DIE_HEIGHT)
-if {abs($width - round($width / $site_width) * $site_width) > 1e-6 || abs($height - round($height / $row_height) * $row_height) > 1e-6} {
-  utl::error FLW 64 "die $width x $height um is off the site grid"
-}
+set width [expr {round($exact_width / $site_width) * $site_width}]
+set height [expr {round($width / $aspect / $row_height) * $row_height}]
 set notch_x [expr {round($notch_x_fraction * $width / $site_width) * $site_width}]
 set notch_y [expr {round($notch_y_fraction * $height / $row_height) * $row_height}]
 set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
