@@ -357,6 +357,9 @@ module tx_packer #(
   logic            move_request;
   logic [1:0]      move_request_vcc;
   logic [1:0]      last_move_vcc;
+  logic [1:0]      move_phy;
+  logic [7:0]      move_vpi;
+  logic [15:0]     move_vci;
   logic            move_gated_clk;
   logic [31:0]     move_header;
   logic [7:0]      move_start_field;
@@ -411,7 +414,16 @@ module tx_packer #(
     end
   end
 
-  assign move_header      = {4'd0, cfg_vcc_vpi[move_vcc], cfg_vcc_vci[move_vcc], 4'd0};
+  // header and queue of the decision's cycle
+  // A VCC_CONFIG write may land in the copy cycle, so the phy whose queue was checked and the
+  // vpi and vci are taken with the decision.
+  always_ff @(posedge clk) begin
+    move_phy <= cfg_vcc_phy[move_request_vcc[INDEX_BITS-1:0]];
+    move_vpi <= cfg_vcc_vpi[move_request_vcc[INDEX_BITS-1:0]];
+    move_vci <= cfg_vcc_vci[move_request_vcc[INDEX_BITS-1:0]];
+  end
+
+  assign move_header      = {4'd0, move_vpi, move_vci, 4'd0};
   assign move_start_field = {start_offset[move_vcc], sequence_bit[move_vcc[INDEX_BITS-1:0]],
                              ~^{start_offset[move_vcc], sequence_bit[move_vcc[INDEX_BITS-1:0]]}};
 
@@ -425,7 +437,7 @@ module tx_packer #(
   );
 
   always_ff @(posedge move_gated_clk) begin
-    stage_queue   <= cfg_vcc_phy[move_vcc];
+    stage_queue   <= move_phy;
     stage_header  <= move_header;
     stage_payload[47] <= move_start_field;
     for (int octet = 1; octet < 48; octet++) begin
