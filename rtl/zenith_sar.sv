@@ -527,6 +527,7 @@ module zenith_sar #(
   logic [4:0]                 txf_wr_word;
   logic [15:0]                txf_wr_data;
   logic                       txf_wr_commit;
+  logic                       txf_wr_flush;
   logic [3:0]                 txf_wr_full;
   logic [3:0][1:0]            txf_wr_cells;
   logic [1:0]                 txf_rd_queue;
@@ -600,6 +601,17 @@ module zenith_sar #(
     .head_octets   (tx_head_octets)
   );
 
+  // transmit flush
+  // The flush flag rises at any point of a core cycle, so it is registered once here, and the
+  // packer and the write side of the tx fifo take only this copy to see it at the same edge.
+  always_ff @(posedge clk_core or negedge core_rst_n_region[2]) begin
+    if (!core_rst_n_region[2]) begin
+      txf_wr_flush <= 1'b1;
+    end else begin
+      txf_wr_flush <= utopia_tx_flush;
+    end
+  end
+
   tx_packer #(
     .VCC_COUNT (VCC_COUNT)
   ) u_tx_packer (
@@ -625,7 +637,7 @@ module zenith_sar #(
     .fifo_wr_data   (txf_wr_data),
     .fifo_wr_commit (txf_wr_commit),
     .fifo_wr_full   (txf_wr_full),
-    .fifo_wr_flush  (utopia_tx_flush),
+    .fifo_wr_flush  (txf_wr_flush),
     .fifo_wr_cells  (txf_wr_cells),
     .tx_fifo_cells  (tx_fifo_cells),
     .cell_written   (count_event[10]),
@@ -638,7 +650,7 @@ module zenith_sar #(
   ) u_tx_fifo (
     .wr_clk     (clk_core),
     .wr_rst_n   (core_rst_n_region[2]),
-    .wr_flush   (utopia_tx_flush),
+    .wr_flush   (txf_wr_flush),
     .wr_queue   (txf_wr_queue),
     .wr_enable  (txf_wr_enable),
     .wr_word    (txf_wr_word),

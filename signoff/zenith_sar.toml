@@ -102,8 +102,24 @@ reason = "release of a UTOPIA domain from reset, which clears the flush flag in 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_core_n", "rst_fabric_n", "rst_utopia_rx_n", "rst_utopia_tx_n", "rst_netref_n"]
+from = ["rst_core_n", "rst_fabric_n", "rst_utopia_rx_n", "rst_netref_n"]
 reason = "reset ports, asserted asynchronously and released through a two-flop synchronizer in each domain that they reach"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_utopia_tx_n"]
+to = ["u_utopia_tx_reset.u_port_reset.*", "u_utopia_tx_reset.u_domain_sync.*", "u_utopia_tx_monitor.u_port_reset_sync.*"]
+reason = "utopia_tx reset port, asserted asynchronously and released through a two-flop synchronizer in each domain that it reaches"
+
+# the flush flag's synchronizer is cleared at the pin, so its output rises at any point of a core cycle
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_utopia_tx_n"]
+to = ["u_utopia_tx_reset.u_release_sync.*"]
+stages = 3
+reason = "tx flush flag, set at once by the utopia_tx reset port and cleared when the domain's release has crossed into core; core registers it once more and uses only that copy, so every core register sees it at one edge"
 
 [[crossing]]
 scheme = "reset"
