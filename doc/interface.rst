@@ -753,8 +753,9 @@ order is stated to be free.
      - The cell goes to the lower-numbered VCC.
    * - VCC_CONFIG write while the VCC carries traffic
      - A received cell is matched with the configuration of the cycle in which its header has
-       been read. A transmitted cell takes the PHY, VPI and VCI of the cycle in which it moves
-       into the staging buffer. Packets accepted before a disable are still sent.
+       been read. A transmitted cell takes the PHY, VPI and VCI of the cycle in which its move
+       into the staging buffer is decided, the cycle whose PHY queue was checked. A write that
+       lands in the following cycle applies from the VCC's next cell. Packets accepted before a disable are still sent.
    * - CONTROL bit 0 cleared while a cell is being parsed
      - The cell is parsed to its end, and no further cell is read.
    * - Writer and reader of a cell FIFO on one slot

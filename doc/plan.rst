@@ -179,9 +179,10 @@ that is closed before it is full is filled with zeros (padding), and such a cell
 ``tx_cells_padded``.
 
 A closed cell moves into the shared staging buffer only when its PHY's queue in the tx cell
-FIFO has a free slot. The staging buffer adds the UNI header (GFC 0, the VCC's VPI and VCI as
-configured at the move, PT 0, CLP 0), its HEC and a UDF octet of 0, and writes the 27 words
-into the PHY's queue.
+FIFO has a free slot. The staging buffer adds the UNI header (GFC 0, the VCC's VPI and VCI,
+PT 0, CLP 0), its HEC and a UDF octet of 0, and writes the 27 words into the PHY's queue. The
+PHY, VPI and VCI are those of the cycle in which the move is decided, whose PHY queue was
+checked.
 The HEC is the CRC-8 with generator x\ :sup:`8` + x\ :sup:`2` + x + 1 over the four header
 octets, XORed with 0x55. Every cell written into the tx FIFO is counted in ``tx_cells``. The
 transmit port sends the cells of each PHY in order and serves the PHYs that have a cell and
@@ -292,7 +293,11 @@ been seen running, and these holds are not counted either.
 
 A hold or a reset of a UTOPIA domain flushes the core side of that domain's cell FIFO. The raw
 reset sets the core's flush flag asynchronously, so the core stops using the FIFO before the
-reset of the write or read pointers can pass the pointer synchronizer. The flag is cleared
+reset of the write or read pointers can pass the pointer synchronizer. On transmit one core
+register takes the flag, and the packer and the write side of the tx FIFO use only that copy,
+so every core register that uses the flush sees it at the same edge. The flush then takes
+effect one core cycle after the flag rises, or two when it rises at an edge, which is still
+before a reset read pointer can pass its two-stage synchronizer. The flag is cleared
 only when the domain's release has crossed into core through a synchronizer, and by then the
 core's copies of the domain's pointers are at 0.
 
@@ -648,7 +653,8 @@ the cycle in which it is on the pool port.
 
 A closed cell moves into the staging buffer when no read for its VCC is still in the pipeline,
 the staging buffer is free and its PHY's queue is not full. VCCs that are ready together are
-served in turn. The move is decided in one cycle and copied in the next, and the VCC's
+served in turn. The move is decided in one cycle, which also registers the VCC's PHY, VPI and
+VCI, and copied in the next, and the VCC's
 assembly buffer starts empty in the cycle after that. The staging buffer writes the 27 words
 in 27 consecutive cycles and commits the cell with the last one, so it moves one cell every 28
 cycles. A flush of the tx FIFO does not stop the packer. A cell that is being written when the
@@ -1205,9 +1211,9 @@ domain and from ``scan_mode``, which is static, never from another clock or a re
 flush flags ``utopia_rx_flush`` and ``utopia_tx_flush`` are synchronizer outputs that the UTOPIA
 resets set asynchronously. ``utopia_rx_flush`` enters the enable of the rx FIFO's read pointers as
 their clear, which repeats in every cycle while it is set, so a pulse that the latch shortens is
-followed by the same clear. ``utopia_tx_flush`` blocks the load of the staging word index, which is
-loaded with 0 again before the staged cell is written once more, so a load that a shortened pulse
-spoils in the cycle of the flush does not survive it.
+followed by the same clear. ``utopia_tx_flush`` reaches the packer and the tx FIFO's write side
+only through one core register, so the enables that it blocks there change at a core edge like
+any other.
 
 Every unit with enable registers has gates, 399 in all, and 4,978 of the 6,856 flops are gated.
 The SRAM wrappers gate their read-data registers one byte a gate, so that each gate stands beside

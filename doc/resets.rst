@@ -65,7 +65,9 @@ cycles (25 ns), so the acknowledge is low before the AHB slave leaves reset and 
 for the answer to a new request. The slave leaves reset 2 to 3 fabric cycles after the pin
 rises, and the master must start no transfer in the first 4. The UTOPIA and netref resets reach
 core only through flops that they clear at the pin (the flush flags and the monitor's copies of
-the port resets), so their 3 cycles are a margin and not the time of a crossing. The flush flag
+the port resets), so their 3 cycles are a margin and not the time of a crossing. The transmit
+flush flag passes one more core register, whose copy is the only one that the packer and the tx
+FIFO use. The flush flag
 then holds until the domain's release has crossed back through a core synchronizer, by which
 time the core's copies of the FIFO pointers are 0. Each minimum is tested at that length, alone,
 together and in each cycle of a transfer between clocks (``test=reset_lengths``).
