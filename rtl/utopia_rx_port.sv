@@ -190,8 +190,10 @@ module utopia_rx_port (
       status_write <= word_valid && (word_index == 5'd26);
       commit_d1 <= fifo_wr_commit;
 
-      // held two cycles past the commit, so the core sees either the flag or the cell
-      cell_active <= (pending_next != 2'd0) || fifo_wr_commit || commit_d1;
+      // A cell counts from the cycle in which enb_n falls for it, not from its selection, because a
+      // stop in the selection cycle moves no word. The flag is held two cycles past the commit, so
+      // the core sees either the flag or the cell.
+      cell_active <= (pending_next != 2'(choose)) || fifo_wr_commit || commit_d1;
 
       if (word_valid && (word_index == 5'd0)) begin
         cell_phy <= selected_phy;
