@@ -81,14 +81,19 @@ module clock_monitor #(
       toggle_last <= toggle_sync;
 
       // cycles since the last toggle
-      if (edge_seen) begin
+      // A port reset holds the domain at once and counts as silence, so the hold that follows it
+      // joins the reset. Left to the toggle alone, a short reset could reach the threshold only
+      // after the domain had left reset, and reset it a second time.
+      if (!port_running) begin
+        silence <= SILENCE_BITS'(STOP_CYCLES);
+      end else if (edge_seen) begin
         silence <= '0;
       end else if (!stopped) begin
         silence <= silence + 1'b1;
       end
 
       // hold
-      if (stopped) begin
+      if (stopped || !port_running) begin
         held <= 1'b1;
       end else if (run_done) begin
         held <= 1'b0;

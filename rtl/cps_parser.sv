@@ -89,6 +89,7 @@ module cps_parser #(
   logic parser_busy;
   logic flush_end;
   logic flush_lost;
+  logic clear_owed;
 
   // fifo reads
   logic       read_active;
@@ -269,8 +270,9 @@ module cps_parser #(
     .q     (port_active_sync)
   );
 
+  // the aborts of a lossy flush hold no cell
   assign parser_busy = read_active || issue_d1 || issue_d2 || (queue_count != 3'd0) || token_valid
-                     || (delineate_state != DELINEATE_WAIT);
+                     || ((delineate_state != DELINEATE_WAIT) && (delineate_state != DELINEATE_CLEAR));
   assign risk_now = port_active_sync || (rx_fifo_cells != 4'd0) || parser_busy;
   assign flush_end = flush_d1 && !flush;
   assign flush_lost = flush_end && cell_risk;
@@ -288,7 +290,11 @@ module cps_parser #(
       flush_d1 <= flush;
       rx_fifo_cells <= fifo_rd_cells;
       count_rx_cells_flushed <= flush_lost;
-      if (!flush) begin
+      // cell_risk keeps the samples from before the flush for its end, and a later flush is
+      // judged only from samples taken after that end
+      if (flush) begin
+        risk_d1 <= 1'b0;
+      end else begin
         risk_d1 <= risk_now;
         cell_risk <= risk_now || risk_d1;
       end
@@ -694,6 +700,7 @@ module cps_parser #(
       delineate_state <= DELINEATE_WAIT;
       run_state <= 1'b0;
       clear_index <= '0;
+      clear_owed <= 1'b0;
       vcc_sync <= '0;
       vcc_sn <= '0;
       vcc_sn_known <= '0;
@@ -717,10 +724,12 @@ module cps_parser #(
       if (flush) begin
         delineate_state <= DELINEATE_WAIT;
         run_state <= 1'b0;
-      end else if (flush_lost) begin
+      end else if (flush_lost || (flush_end && clear_owed)) begin
+        // a flush that cuts the aborts short starts them again at its end
         delineate_state <= DELINEATE_CLEAR;
         run_state <= 1'b0;
         clear_index <= '0;
+        clear_owed <= 1'b1;
       end else begin
         case (delineate_state)
           DELINEATE_WAIT: begin
@@ -786,6 +795,7 @@ module cps_parser #(
               if (clear_index == VB'(VCC_COUNT - 1)) begin
                 vcc_sync <= '0;
                 vcc_sn_known <= '0;
+                clear_owed <= 1'b0;
                 delineate_state <= DELINEATE_WAIT;
               end
             end
