@@ -156,6 +156,15 @@ module cps_parser #(
   logic [VCC_COUNT-1:0]       vcc_sn_known;
   logic [VCC_COUNT-1:0]       vcc_open;
 
+  // configuration changes
+  logic [VCC_COUNT-1:0]       config_enable;
+  logic [VCC_COUNT-1:0][25:0] config_address;
+  logic [VCC_COUNT-1:0]       address_changed;
+  logic [VCC_COUNT-1:0]       moved_now;
+  logic [VCC_COUNT-1:0]       vcc_moved;
+  logic                       drop_pending;
+  logic [VB-1:0]              drop_vcc;
+
   // delineation
   delineate_state_t        delineate_state;
   logic                    run_state;
@@ -297,6 +306,52 @@ module cps_parser #(
       end else begin
         risk_d1 <= risk_now;
         cell_risk <= risk_now || risk_d1;
+      end
+    end
+  end
+
+  // configuration changes
+  // A vcc that is disabled or given another phy, vpi or vci carries another connection, so its
+  // partial packet can never be completed and is dropped when the parser is next between cells.
+  for (genvar vcc = 0; vcc < VCC_COUNT; vcc++) begin : g_config
+    logic        config_load;
+    logic        config_clk;
+    logic        enable;
+    logic [25:0] address;
+
+    assign address_changed[vcc] = {cfg_vcc_phy[vcc], cfg_vcc_vpi[vcc], cfg_vcc_vci[vcc]} != config_address[vcc];
+    assign moved_now[vcc] = config_enable[vcc] && (!cfg_vcc_enable[vcc] || address_changed[vcc]);
+    assign config_load = address_changed[vcc] || (cfg_vcc_enable[vcc] != config_enable[vcc]);
+
+    clock_gate u_config_gate (
+      .clk         (clk),
+      .enable      (config_load),
+      .test_enable (scan_en),
+      .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable <= 1'b0;
+        address <= '0;
+      end else begin
+        enable <= cfg_vcc_enable[vcc];
+        address <= {cfg_vcc_phy[vcc], cfg_vcc_vpi[vcc], cfg_vcc_vci[vcc]};
+      end
+    end
+
+    assign config_enable[vcc] = enable;
+    assign config_address[vcc] = address;
+  end
+
+  // lowest moved vcc first
+  assign drop_pending = |vcc_moved;
+
+  always_comb begin
+    drop_vcc = '0;
+    for (int vcc = VCC_COUNT - 1; vcc >= 0; vcc--) begin
+      if (vcc_moved[vcc]) begin
+        drop_vcc = VB'(vcc);
       end
     end
   end
@@ -661,7 +716,14 @@ module cps_parser #(
     load_vcc = cell_vcc;
     case (delineate_state)
       DELINEATE_WAIT: begin
-        token_take = token_valid && !token_ok;
+        if (drop_pending) begin
+          output_load = output_free && !flush_end;
+          load_valid1 = vcc_open[drop_vcc];
+          load_event1 = abort_event;
+          load_vcc = drop_vcc;
+        end else begin
+          token_take = token_valid && !token_ok;
+        end
       end
       DELINEATE_CHECK: begin
         token_take = output_free && stf_bad;
@@ -705,6 +767,7 @@ module cps_parser #(
       vcc_sn <= '0;
       vcc_sn_known <= '0;
       vcc_open <= '0;
+      vcc_moved <= '0;
       open_packet <= 1'b0;
       stopped <= 1'b0;
       stopped_hec <= 1'b0;
@@ -721,6 +784,8 @@ module cps_parser #(
 
       assert (run_state == (delineate_state == DELINEATE_RUN));
 
+      vcc_moved <= vcc_moved | moved_now;
+
       if (flush) begin
         delineate_state <= DELINEATE_WAIT;
         run_state <= 1'b0;
@@ -733,7 +798,15 @@ module cps_parser #(
       end else begin
         case (delineate_state)
           DELINEATE_WAIT: begin
-            if (token_valid) begin
+            if (drop_pending) begin
+              // out of step as after a lossy flush, so the next cell starts at its osf
+              if (output_free && !flush_end) begin
+                vcc_open[drop_vcc] <= 1'b0;
+                vcc_sync[drop_vcc] <= 1'b0;
+                vcc_sn_known[drop_vcc] <= 1'b0;
+                vcc_moved[drop_vcc] <= moved_now[drop_vcc];
+              end
+            end else if (token_valid) begin
               if (!token_ok) begin
                 count_rx_cells_bad <= 1'b1;
                 delineate_state <= DELINEATE_SKIP;
