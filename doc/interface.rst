@@ -753,7 +753,11 @@ order is stated to be free.
      - The cell goes to the lower-numbered VCC.
    * - VCC_CONFIG write while the VCC carries traffic
      - A received cell is matched with the configuration of the cycle in which its header has
-       been read. A transmitted cell takes the PHY, VPI and VCI of the cycle in which its move
+       been read. A write that disables an enabled VCC, or changes its PHY, VPI or VCI, ends
+       the VCC's partial packet as an abort before the parser takes another cell, counted in
+       ``rx_packets_dropped`` if the packet had been accepted, so its channel takes other VCCs'
+       packets again. The VCC is then out of step, its next cell starts at its OSF without an
+       error, and its SN is not compared until a valid start field. A transmitted cell takes the PHY, VPI and VCI of the cycle in which its move
        into the staging buffer is decided, the cycle whose PHY queue was checked. A write that
        lands in the following cycle applies from the VCC's next cell. Packets accepted before a disable are still sent.
    * - CONTROL bit 0 cleared while a cell is being parsed

@@ -37,8 +37,9 @@ The first payload octet is the start field: a 6-bit offset field (OSF), a 1-bit 
 number (SN) and an odd parity bit. For each VCC the parser keeps a straddle state, which holds
 where the next header starts in the VCC's next cell, the octets of a header that straddles the
 cell boundary, the expected SN, and whether the VCC is in step. A VCC is out of step after a
-core reset, after a flush that lost a cell, after a HEC failure, after a bad start field, and
-after a cell whose OSF of 47 left it without a header start. The cell is handled by the first
+core reset, after a flush that lost a cell, after a VCC_CONFIG write that disables it or
+changes its PHY, VPI or VCI, after a HEC failure, after a bad start field, and after a cell
+whose OSF of 47 left it without a header start. The cell is handled by the first
 rule that applies.
 
 #. A cell received with a parity or start-of-cell error, or one that matches no VCC, is
@@ -48,8 +49,8 @@ rule that applies.
    counted in ``rx_cells_bad``. The expected SN still advances by one, as it would for a
    good cell.
 #. Every other cell is counted in ``rx_cells``. An SN error is an SN other than the expected
-   one. It is only checked once the VCC has had a valid start field since the last core reset
-   or flush that lost a cell. An OSF mismatch is an OSF other than the octets still expected
+   one. It is only checked once the VCC has had a valid start field since the last core reset,
+   flush that lost a cell, or VCC_CONFIG write that moved or disabled the VCC. An OSF mismatch is an OSF other than the octets still expected
    by the straddling packet or header, or other than 47 when 47 or more are expected. It is
    only checked while the VCC is in step. Either error counts the cell once in
    ``rx_sequence_errors``.
@@ -66,7 +67,17 @@ A VCC that is out of step resumes at the OSF of its next cell, and that OSF is n
 Whether the VCC lost step by a HEC failure, a bad start field, a flush that lost a cell, a
 resynchronization to an OSF of 47 or a core reset, a next cell in sequence therefore counts no
 error. The SN is still compared after a HEC failure, a bad start field or an OSF of 47, but
-not after a core reset or a flush that lost a cell.
+not after a core reset, a flush that lost a cell or a VCC_CONFIG write that moved or disabled
+the VCC.
+
+A VCC that is disabled, or given another PHY, VPI or VCI, carries another connection, so its
+partial packet can have no continuation. The parser keeps a copy of each VCC's enable, PHY, VPI
+and VCI. When a write disables an enabled VCC or changes any of the three, the parser ends the
+VCC's partial packet as an abort, and puts the VCC out of step, in the first cycle after the
+write in which it is between cells and can send an event, before it parses any later cell. The
+abort frees the packet's channel for other VCCs and counts the packet in
+``rx_packets_dropped`` if it had been accepted. A cell that is being parsed at the write
+finishes with the old state.
 
 Delineation advances one 32-bit word of the payload per core cycle. A CPS header is 3 octets
 (CID, LI, UUI and a 5-bit HEC) and the packet's payload is LI + 1 octets, so the next header
@@ -303,13 +314,16 @@ core's copies of the domain's pointers are at 0.
 
 * While utopia_rx is held, the rx FIFO is flushed. The cells it held, the cell being
   received and the cell being parsed are lost. A cell was lost if, in the last cycles before
-  the flush, the FIFO held a committed cell, the parser was busy with a cell, or the port had
-  selected a cell that the core had not yet seen committed (a flag that the core samples
-  through a synchronizer). Only then, at the end of the flush, ``rx_cells_flushed`` counts one
-  event, an abort event is sent for every VCC with a partial packet, and every VCC is put out
-  of step, so that it starts at the OSF of its next cell without counting an error. A stop
-  between cells loses nothing and keeps the straddle state, so a packet that straddles the
-  stop is completed.
+  the flush, the FIFO held a committed cell, the parser was busy with a cell, or a cell was in
+  progress at the port (a flag that the core samples through a synchronizer). A cell is in
+  progress from the cycle in which ``utopia_rx_enb_n`` is driven low for it until two cycles
+  after its commit, so a stop in its selection cycle, which moves no word, loses nothing. Only
+  when a cell was lost, at the end of the flush, ``rx_cells_flushed`` counts one event, an abort
+  event is sent for every VCC with a partial packet, and every VCC is put out of step, so that
+  it starts at the OSF of its next cell without counting an error. A flush is judged only from
+  the cycles since the previous flush ended, and a flush that interrupts the aborts of an
+  earlier one sends them all after its own end. A stop between cells loses nothing and keeps
+  the straddle state, so a packet that straddles the stop is completed.
 * While utopia_tx is held, the tx FIFO is flushed and reads as full to the packer, so closed
   cells wait in their assembly buffers. A cell that was being written into the FIFO stays in
   the staging buffer and is written again afterwards. Only cells already committed to the
@@ -362,9 +376,9 @@ accepts a transfer while the logic behind it is in reset.
      - ``utopia_tx_enb_n`` is 1, ``utopia_tx_addr`` is 5'h1F, ``utopia_tx_soc`` is 0,
        ``utopia_tx_data`` is 0 and ``utopia_tx_prty`` is 1.
    * - ``rst_netref_n``
-     - The toggle flop and its reset synchronizer. Even a reset of the minimum length stops the
-       toggle for longer than 64 core cycles, so the core holds netref and takes the tick from
-       its divider until the toggle returns.
+     - The toggle flop and its reset synchronizer. The core holds netref from the assertion
+       and takes the tick from its divider until the toggle has been seen for 16 core cycles
+       after the release.
      - No port.
 
 The handshake between fabric and core keeps its address, direction and write data registers in

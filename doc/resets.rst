@@ -52,9 +52,9 @@ Reset of one domain
    * - ``rst_netref_n``
      - 3 netref cycles (366 ns)
      - The netref toggle flop and its reset synchronizer
-     - Everything else. The core holds netref, as for a clock stop, and playout goes on. The
-       reset can move the tick by up to one netref cycle, or by up to one TICK_DIVIDER period
-       while netref is held.
+     - Everything else. The core holds netref from the assertion, as for a clock stop, so the
+       tick moves to the divider at once and playout goes on. A reset while netref is already
+       held leaves the divider's period running.
 
 A reset clears the flops of its own domain at the pin, so a minimum length is set by the
 crossings that carry the reset into other domains. The core reset must reach the fabric side,
@@ -110,10 +110,10 @@ back into core. No other domain is reset.
 STATUS bits 1 to 3 show each hold while it lasts. A hold that the monitor asserts while the port
 reset is released, after the clock has been seen since that reset, is a clock stop. It is
 counted once in ``utopia_rx_stops``, ``utopia_tx_stops`` or ``netref_stops`` and sets IRQ_STATUS
-bit 0, 1 or 2. A port reset silences its toggle for the reset and 2 to 3 cycles of its clock
-after it, so a netref reset always brings a hold and a UTOPIA reset of the minimum length or
-longer can. Such a hold, and the holds with which a core reset starts every monitor, only
-lengthen the domain's reset and are neither counted nor flagged.
+bit 0, 1 or 2. A port reset asserts its domain's hold at once, and the hold lasts until the
+toggle has been seen for 16 core cycles after the reset, so a port reset of any length and its
+hold are one reset of the domain, with one flush. Such a hold, and the holds with which a core
+reset starts every monitor, are neither counted nor flagged.
 
 Scan shift
 ==========
