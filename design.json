@@ -103,7 +103,7 @@
       "+test=playout",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_lengths +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=clock_stop",
+      "+test=clock_stop,stop_in_selection_cycle",
       "+test=workload",
       "+test=registers",
       "+test=tick_scan",
