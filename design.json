@@ -102,7 +102,7 @@
       "+test=tx_packing",
       "+test=playout",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_lengths +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_lengths,rx_reset_counts_one_flush +verilator+rand+reset+2 +verilator+seed+4",
       "+test=clock_stop,stop_in_selection_cycle",
       "+test=workload",
       "+test=registers",
