@@ -100,7 +100,7 @@
       "+test=rx_lengths",
       "+test=rx_errors",
       "+test=tx_packing",
-      "+test=playout",
+      "+test=playout,vcc_config_ends_partial_packet",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_lengths,rx_reset_counts_one_flush +verilator+rand+reset+2 +verilator+seed+4",
       "+test=clock_stop,stop_in_selection_cycle",
