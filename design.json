@@ -104,7 +104,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_lengths,rx_reset_counts_one_flush +verilator+rand+reset+2 +verilator+seed+4",
       "+test=clock_stop,stop_in_selection_cycle",
-      "+test=workload",
+      "+test=workload,tx_move_to_held_phy",
       "+test=registers",
       "+test=tick_scan",
       "+test=release_write_waits_for_port",
