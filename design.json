@@ -99,12 +99,12 @@
     "plusargs": [
       "+test=rx_lengths",
       "+test=rx_errors",
-      "+test=tx_packing",
+      "+test=tx_packing,tx_move_to_held_phy",
       "+test=playout,vcc_config_ends_partial_packet",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_lengths,rx_reset_counts_one_flush +verilator+rand+reset+2 +verilator+seed+4",
       "+test=clock_stop,stop_in_selection_cycle",
-      "+test=workload,tx_move_to_held_phy",
+      "+test=workload",
       "+test=registers",
       "+test=tick_scan",
       "+test=release_write_waits_for_port",
