@@ -99,7 +99,7 @@
     "plusargs": [
       "+test=rx_lengths",
       "+test=rx_errors",
-      "+test=tx_packing,tx_move_to_held_phy",
+      "+test=tx_packing,tx_move_to_held_phy,tx_header_hec",
       "+test=playout,vcc_config_ends_partial_packet",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_lengths,rx_reset_counts_one_flush +verilator+rand+reset+2 +verilator+seed+4",
