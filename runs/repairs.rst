@@ -155,6 +155,23 @@ at each of the 32 steps:
 
    ERROR 8246.9 ns: utopia_tx: HEC a6 for header 00100000
 
+Survivor 96 is new to the draw and lies in the mend of the double flush:
+
+.. code-block:: text
+
+   survivor 96 (control): rtl/cps_parser.sv:868: u_cps_parser.clear_index stuck at 1 as the condition of 'if (clear_index == VB'(VCC_COUNT - 1)) begin', in the logic of u_cps_parser.clear_owed
+
+It forgets that aborts are owed after the first step of the abort sequence, so a second flush
+that starts between VCC 0's abort and VCC 1's leaves VCC 1's packet open. Test
+``rx_reset_during_aborts`` (run ``reset_lengths``) leaves an accepted packet open on each VCC,
+cuts a cell with a port reset, and asserts a second port reset at 16 offsets of a quarter core
+cycle after the port's first poll that follows the first reset (7c2963f). Each VCC's packet must
+be dropped once and the next packet on its channel taken. In a private copy with the mutant:
+
+.. code-block:: text
+
+   ERROR   59801.7 ns: rx_reset_during_aborts: second reset 8.33 ns after the first poll: 3 accepted and 5 dropped, expected 4 and 4
+
 By a reading of the RTL, survivor 2 shows only when four short packets are kept in the playout
 reader's output queue while ``voice_rx_ready`` is 0 and ring reads are delayed by receive writes.
 No test for it was written.
