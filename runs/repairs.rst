@@ -172,6 +172,10 @@ be dropped once and the next packet on its channel taken. In a private copy with
 
    ERROR   59801.7 ns: rx_reset_during_aborts: second reset 8.33 ns after the first poll: 3 accepted and 5 dropped, expected 4 and 4
 
+``signoff run --only lock,design,bench,coverage,mutants -j 6`` of the working tree at 7c2963f then
+caught 96.7% of the 30 mutants (29) and 90% of the 20 in control (18), with survivors 2, 93 and
+95 left, and covered 99.5% of lines and 98.6% of branches.
+
 By a reading of the RTL, survivor 2 shows only when four short packets are kept in the playout
 reader's output queue while ``voice_rx_ready`` is 0 and ring reads are delayed by receive writes.
 No test for it was written.
