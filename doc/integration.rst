@@ -9,25 +9,25 @@ clocks, resets and scan face the pads on the west edge, and the AHB-Lite registe
 south edge. The block is built with ``VCC_COUNT`` = 2, so ``voice_tx_room`` is 2 bits wide.
 Ports and registers are specified in *Zenith-SAR interface*, and resets and clock stop in
 *Zenith-SAR resets and clock stop*. Figures from a layout below come from ``make signoff`` at
-commit b6bfbd5, run from a clean checkout.
+commit 112dcc7, run from a clean checkout.
 
 Outline and pins
 ================
 
-The outline was set from the synthesized area at 53% starting utilization and is fixed with the
-RTL freeze. It is a 1.4:1 rectangle with a bounding box of 2,181.12 x 1,557.36 um, from which
-the northeast corner, 654.24 x 623.70 um (30% of the width by 40% of the height), is cut out.
-The die polygon is (0, 0), (2181.12, 0), (2181.12, 933.66), (1526.88, 933.66),
-(1526.88, 1557.36), (0, 1557.36) um (*Zenith-SAR specification*, section *Size and outline*).
-The notch's south-facing edge therefore lies at y = 933.66 um and its west-facing edge at
-x = 1526.88 um. The LEF gives the bounding box as its size, and its obstructions cover the L
+The outline is set from the synthesized area at 53% starting utilization, within the outline
+of the RTL freeze. It is a 1.4:1 rectangle with a bounding box of 2,145.60 x 1,530.90 um, from
+which the northeast corner, 643.68 x 612.36 um (30% of the width by 40% of the height), is cut
+out. The die polygon is (0, 0), (2145.60, 0), (2145.60, 918.54), (1501.92, 918.54),
+(1501.92, 1530.90), (0, 1530.90) um (*Zenith-SAR specification*, section *Size and outline*).
+The notch's south-facing edge therefore lies at y = 918.54 um and its west-facing edge at
+x = 1501.92 um. The LEF gives the bounding box as its size, and its obstructions cover the L
 only, so the notch stays free for the interface block.
 
 Signal pins are 0.2 x 0.8 um on Metal2 (south edge and the notch's south-facing edge) and Metal3
 (west edge and the notch's west-facing edge). On each edge the pins follow the order below, at a
 pitch of 4.2 um on the west edge. The notch pins are spread over the middle half of each notch
 edge in the interface block's order (*Zenith-SAR interface*, section *Pin order*). Positions are
-those of the LEF of ``make signoff`` at b6bfbd5.
+those of the LEF of ``make signoff`` at 112dcc7.
 
 .. list-table::
    :header-rows: 1
@@ -42,20 +42,20 @@ those of the LEF of ``make signoff`` at b6bfbd5.
        ``clk_core``, then the utopia_tx group from ``rst_utopia_tx_n`` to
        ``utopia_tx_data[0]``, then the utopia_rx group from ``utopia_rx_data[0]`` to
        ``rst_utopia_rx_n``
-     - y 79.0 to 209.2, 766.1 to 778.7 and 1,142.0 to 1,381.4
+     - y 79.0 to 209.2, 752.6 to 765.7 and 1,115.5 to 1,354.9
    * - South, west to east
      - ``ahb_*``, west of the SRAM macros
-     - x 40.3 to 531.8
+     - x 40.3 to 496.3
    * - Notch, south-facing, west to east
      - ``voice_rx_valid``, ``voice_rx_ready``, ``voice_rx_last``, ``voice_rx_data[31]`` down
        to ``voice_rx_data[0]``
-     - x 1,690.6 to 2,017.4
+     - x 1,662.7 to 1,984.8
    * - Notch, west-facing, south to north
      - ``voice_tx_valid``, ``voice_tx_ready``, ``voice_tx_last``, ``voice_tx_data[31]`` down
        to ``voice_tx_data[0]``, ``voice_tx_room[0]``, ``voice_tx_room[1]``
-     - y 1,089.5 to 1,401.5
+     - y 1,071.8 to 1,378.0
 
-The core clock enters at the middle of the west edge (y = 778.68 um). The UTOPIA pins stand
+The core clock enters at the middle of the west edge (y = 765.66 um). The UTOPIA pins stand
 between the two cell FIFOs in the west arm, the transmit group below the receive group.
 
 Clocks and port budgets
@@ -74,33 +74,33 @@ Clocks and port budgets
      - 120 MHz (8.333 ns)
      - board oscillator via pad
      - main clock
-     - 1.81 to 2.35
+     - 1.92 to 2.66
    * - ``clk_fabric``
      - 80 MHz (12.5 ns)
      - chip fabric, AHB-Lite
      - asynchronous
-     - 0.58 to 1.18
+     - 0.80 to 1.01
    * - ``clk_utopia_rx``
      - 50 MHz (20.0 ns)
      - PHY via pad
      - asynchronous, may stop
-     - 0.50 to 0.69
+     - 0.69 to 1.01
    * - ``clk_utopia_tx``
      - 50 MHz (20.0 ns)
      - PHY via pad
      - asynchronous, may stop
-     - 0.55 to 0.77
+     - 1.07 to 1.41
    * - ``clk_netref``
      - 8.192 MHz (122.07 ns)
      - network timing reference
      - asynchronous, may stop, paces playout
-     - 0.26
+     - 0.35 to 0.36
 
 The five clocks are asynchronous to each other. Every bit that crosses between them inside the
 block passes a synchronizer or is held stable under a synchronized qualifier, so the chip needs
 no phase relation between them. Setup uncertainty is 3% of each period and hold uncertainty
 50 ps. The insertion delays are the clock arrivals at the registers at the slow corner on the
-extracted layout (``check-clocks`` of ``make signoff`` at b6bfbd5).
+extracted layout (``check-clocks`` of ``make signoff`` at 112dcc7).
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +131,8 @@ The external delays above are what the chip may use outside the block, and the m
 every port. "At the block's registers" means the clock arrival at the register nearest the mean
 arrival of that clock's registers. The block's insertion delay is therefore no part of these
 budgets, and the chip must balance the neighbouring logic's clock against it. The port registers
-of each interface hang on one subtree and stay within 150 ps of their mean (17 to 94 ps in
-``make signoff`` at b6bfbd5). Every output is driven from a register, and no path runs from an
+of each interface hang on one subtree and stay within 150 ps of their mean (22 to 110 ps in
+``make signoff`` at 112dcc7). Every output is driven from a register, and no path runs from an
 input to an output. The block is timed with an ``sg13g2_buf_2`` driving each input, 50 fF on
 each UTOPIA output and 20 fF on every other output.
 
@@ -147,29 +147,29 @@ Supply
 The block has one supply, VDD and VSS, and the SRAM macros' VDD!, VDDARRAY! and VSS! are joined
 to it inside. Its supply pins are upright TopMetal1 straps, 3.0 um wide, on a pitch of 50 um for
 each net, with every VDD strap 25 um east of a VSS strap (22 um between their edges). In the LEF
-of ``make signoff`` at b6bfbd5 each net has 43 straps, VSS centred at x = 30.16 + 50k um and VDD
-at x = 55.16 + 50k um for k = 0 to 42. The 30 straps of each net west of the notch run up to
-y = 1,538.68 um, and the 13 under the notch end at y = 932.02 um. Inside the block the straps
+of ``make signoff`` at 112dcc7 each net has 42 straps, VSS centred at x = 30.16 + 50k um and VDD
+at x = 55.16 + 50k um for k = 0 to 41. The straps west of the notch (30 of VSS, 29 of VDD) run
+up to y = 1,512.2 um, and those under the notch (12 of VSS, 13 of VDD) end at y = 916.90 um. Inside the block the straps
 connect through via stacks to the Metal1 rails of the cell rows, and over each SRAM macro to
 Metal5 straps that cross the macro's Metal4 supply stripes. The LEF obstructs Metal1 to
 TopMetal1 over the whole L, so the chip connects to the straps from TopMetal2 through TopVia2.
 
-The static IR drop in ``make signoff`` at b6bfbd5 was 0.059% on VSS (0.70 mV) and 0.049% on VDD
-(0.59 mV), at 1.2 V with the instance power of the bench's workload run at the typical corner
-(55.4 mW). The analysis feeds each net at its 43 TopMetal1 pins as ideal sources, so the figure
+The static IR drop in ``make signoff`` at 112dcc7 was 0.067% on VSS (0.81 mV) and 0.103% on VDD
+(1.23 mV), at 1.2 V with the instance power of the bench's workload run at the typical corner
+(25.2 mW). The analysis feeds each net at its 43 TopMetal1 pins as ideal sources, so the figure
 is the block's own share of the 3% limit per rail. The chip grid's drop down to those pins adds
-to it and must stay within the remaining 2.94%.
+to it and must stay within the remaining 2.89%.
 
 The DC current density of the grid is checked against the limits of the SG13G2 Process
 Specification (section 2.15, Maximum Current Densities), which hold for 11 years at 105 C. The
 specification gives no rule for any other temperature, so the same limits are applied at the
-125 C sign-off corner. In ``make signoff`` at 4b28c0f the worst grid segment, on Metal1 of VSS,
-carried 0.191 of its limit. As an estimate only, Black's equation with a current exponent of 2 and
+125 C sign-off corner. In ``make signoff`` at 112dcc7 the worst grid segment, on Metal1 of VSS,
+carried 0.142 of its limit. As an estimate only, Black's equation with a current exponent of 2 and
 an activation energy of 0.7 to 0.9 eV, which the kit does not state, puts the limits at 125 C at
-0.50 to 0.58 of those at 105 C, and that segment at 0.38 of its limit at most.
+0.50 to 0.58 of those at 105 C, and that segment at 0.29 of its limit at most.
 
 TopMetal2 is left to the chip. The block draws no shape on TopMetal2 or TopVia2, and
-``check-topmetal2`` found none in the GDS of ``make signoff`` at b6bfbd5. The LEF has no
+``check-topmetal2`` found none in the GDS of ``make signoff`` at 112dcc7. The LEF has no
 obstruction on TopMetal2, so the chip's straps and rings may cross the whole block. They must
 keep the kit's rule TM2.bR, which asks 5.0 um between TopMetal2 lines where one of them is wider
 than 5.0 um and they run side by side for more than 50 um. The kit's KLayout deck checks TM2.bR
@@ -181,7 +181,7 @@ Scan
 The block has 12 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``, shifted on the rising
 edge of its clock. No chain mixes clock domains, so the chains need no lockup latch and the
 clocks no phase relation in shift. The lengths are those of ``check-scan`` in ``make signoff``
-at b6bfbd5, which shifted a pattern through every chain of the final netlist.
+at 112dcc7, which shifted a pattern through every chain of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ at b6bfbd5, which shifted a pattern through every chain of the final netlist.
      - Flops in each
    * - 0 to 7
      - ``clk_core``
-     - 823
+     - 832 to 835
    * - 8
      - ``clk_fabric``
      - 90
@@ -210,8 +210,8 @@ The tester holds ``scan_mode`` and ``scan_en`` at 1 and every reset port at 1, a
 clock at 25 MHz (40 ns). Each scan input must arrive no later than 12.0 ns after its chain's
 clock edge at the registers, and each scan output is valid at least 12.0 ns before the next
 edge, with a setup uncertainty of 1.2 ns. ``scan_en`` is timed against ``clk_core`` in the same
-way. ``make signoff`` at b6bfbd5 met shift setup with 22.558 ns of slack (24.989 ns at the
-outputs) and shift hold with 0.049 ns at the fast corner. Shift is the only test mode that the
+way. ``make signoff`` at 112dcc7 met shift setup with 22.584 ns of slack (24.858 ns at the
+outputs) and shift hold with 0.050 ns at the fast corner. Shift is the only test mode that the
 constraints cover, and capture is not timed. Why the resets must be held is explained in
 *Zenith-SAR resets and clock stop*, section *Scan shift*.
 

@@ -990,32 +990,34 @@ the core area). The estimate below was made for 4 VCCs.
    * - West arm, beside the notch
      - 1,495 x 1,526 um
 
-The RTL is frozen at commit 138ea68 (see *RTL freeze* below), and the outline that 53%
-starting utilization gave for its synthesized area is the block's outline from then on. The
-floorplan stage derives it from the cell and macro areas, so that a later RTL change that moved
-the area would move the outline too, and the floorplan check holds the starting utilization.
+The floorplan stage derives the outline from the synthesized cell and macro areas at the
+starting utilization of 53%, rounds the width to the site and the height to the row, and the
+floorplan check holds the start within 53 +/- 1%. The outline at the RTL freeze (commit
+138ea68), whose bounding box was 2,181.12 x 1,557.36 um (3,396,789 um\ :sup:`2`), is the
+ceiling, as sign-off's goal on ``die_area_um2``, so an RTL change may shrink the outline but
+not grow it past that. The table gives the outline of the released RTL.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
-     - Frozen outline
+     - Outline
    * - Die polygon (um, counter-clockwise from the origin)
-     - (0, 0), (2181.12, 0), (2181.12, 933.66), (1526.88, 933.66), (1526.88, 1557.36),
-       (0, 1557.36)
+     - (0, 0), (2145.60, 0), (2145.60, 918.54), (1501.92, 918.54), (1501.92, 1530.90),
+       (0, 1530.90)
    * - Die bounding box
-     - 2,181.12 x 1,557.36 um, 3,396,789 um\ :sup:`2`
+     - 2,145.60 x 1,530.90 um, 3,284,699 um\ :sup:`2`
    * - Die area of the L
-     - 2,988,740 um\ :sup:`2`
+     - 2,890,535 um\ :sup:`2`
    * - Notch at the northeast corner
-     - 654.24 x 623.70 um
+     - 643.68 x 612.36 um
    * - Core margin (west and east, south and north)
      - 20.16 um, 18.90 um
    * - Starting utilization over the L-shaped core
-     - 53.04%
+     - 53.07%
 
-Sign-off's ``die_area_um2`` figure is the bounding box, 3,396,789 um\ :sup:`2`.
+Sign-off's ``die_area_um2`` figure is the bounding box, 3,284,699 um\ :sup:`2`.
 
 RTL freeze
 ----------
@@ -1041,6 +1043,13 @@ network, most of it spent on registers that hold their value. The function at ev
 unchanged, and the bench and the reference model of release 1.0 are used as they are. The rules
 are in "Clock gating" below.
 
+The third change mends five faults of release 1.1's RTL, each with a bench test that fails
+without its mend: a receive cell counted as in progress from its selection cycle, a short
+UTOPIA port reset that could bring a second hold and a second flush, a VCC_CONFIG write that
+left a VCC's partial packet open, a moved cell whose PHY, VPI and VCI were read one cycle after
+its PHY queue was checked, and a transmit flush flag that reached the packer's registers
+without a register of its own. The rules are those of *Receive*, *Transmit* and *Clock stop*.
+
 Released configuration
 ----------------------
 
@@ -1055,8 +1064,8 @@ Release 1.0 is built as follows.
    * - ``VCC_COUNT``
      - 2 (the RTL also builds and passes the bench at 3 and 4, ``make bench-vcc``)
    * - Outline
-     - The L of the die polygon (0, 0), (2181.12, 0), (2181.12, 933.66), (1526.88, 933.66),
-       (1526.88, 1557.36), (0, 1557.36) um, bounding box 2,181.12 x 1,557.36 um
+     - The L of the die polygon (0, 0), (2145.60, 0), (2145.60, 918.54), (1501.92, 918.54),
+       (1501.92, 1530.90), (0, 1530.90) um, bounding box 2,145.60 x 1,530.90 um
    * - Clocks
      - core 8.333 ns, fabric 12.5 ns, utopia_rx and utopia_tx 20.0 ns, netref 122.07 ns, all
        asynchronous to each other
@@ -1119,8 +1128,8 @@ AHB port's logic lies under its pins, is open to the logic north of it. With the
 that corner, the AHB logic was boxed in by the FIFO, the pool macro and the die edges, and
 global routing stopped with 292 overflows there (runs/back_end.rst). Each FIFO takes 137 um of
 the west edge. The two rows of 512x64 macros take about 1,610 um
-of the south arm's 2,174 um width and about 560 um of its 934 um height, halos included, in
-the outline of the latest placement.
+of the south arm's 2,146 um width and about 560 um of its 919 um height, halos included, in
+the released outline.
 
 Pins
 ----

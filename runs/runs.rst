@@ -340,3 +340,13 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - 0 (sign-off drc)
      - 35,231 placed
      - 748,540 (sign-off)
+   * - make signoff, clean clone beside the lock, the repairs of release 1.1's RTL and the outline at 53% again; release 1.2 (:doc:`back_end`, :doc:`repairs`)
+     - 112dcc7
+     - GDS, SIGNOFF PASS (``check-clocks``: core skew 0.736 ns missed)
+     - +0.267 / 0.0 (sign-off)
+     - +22.584 (sign-off)
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 35,404 placed
+     - 755,380 (sign-off)

@@ -9,129 +9,136 @@ headers, and sends them on a UTOPIA Level 2 transmit port. It is one flat block,
 in IHP SG13G2 at a 120 MHz core clock, with eight SRAM macros. It is built with two VCCs
 (`VCC_COUNT = 2`, from the trial synthesis in runs/).
 
-<img src="runs/layout.png" width="480" alt="routed zenith_sar: the L outline with the DSP notch at the northeast, both cell FIFOs on the west edge, ring and pool SRAMs in two rows in the south arm">
+<img src="runs/repaired_layout_112dcc7.png" width="480" alt="routed zenith_sar: the L outline with the DSP notch at the northeast, both cell FIFOs on the west edge, ring and pool SRAMs in two rows in the south arm">
 
-The picture is the routed layout of the final database of the clean-checkout `make signoff`
-run at 4b28c0f: the notch for the DSP interface block at the northeast, the two cell FIFOs
-against the west edge with the UTOPIA pins between them, the four 512x64 SRAMs in two rows in
-the south arm with the datapath channel between them, and the context strip and CID map above.
+The picture is the final layout of the clean-clone `make signoff` run of 112dcc7 (release 1.2):
+the notch for the DSP interface block at the northeast, the two cell FIFOs against the west edge
+with the UTOPIA pins between them, the four 512x64 SRAMs in two rows in the south arm with the
+datapath channel between them, and the context strip and CID map above.
 
 ## Targets and results
 
-Release 1.0 is signed off at 4b28c0f: `make signoff` from a clean clone placed beside the lock,
-on 8 threads for the flow and 12 jobs for the command (101 minutes in all), gave **SIGNOFF PASS**
-(29 checks passed, `lock` compared; frozen, rebuilt, levels, faults and record not applicable),
-and every own check passed. There is one level, `zenith_sar`, so flat timing across a hierarchy
-does not apply.
+Release 1.0 is signed off at 4b28c0f: `make signoff` from a clean clone placed beside the lock
+gave **SIGNOFF PASS** and every own check passed. Release 1.1 (clock gating and shared tie cells)
+is declared at 05b1353: its clean-clone `make signoff` gave **SIGNOFF PASS**, and `check-clocks`
+missed the core skew (0.635 ns against 0.6 ns). There is one level, `zenith_sar`, so flat timing
+across a hierarchy does not apply.
 
-Release 1.1 gates the clocks of the enable registers and shares the tie cells, for power and
-area, and is declared at 05b1353. A clean clone of 05b1353 placed beside the lock ran `make
-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` in 232 minutes and gave **SIGNOFF PASS** (29
-checks passed, `lock` compared; frozen, rebuilt, levels, faults and record not applicable). Of the
-own checks, `check-clocks` missed the core skew, 0.635 ns against 0.6 ns, and every other passed.
-The core skew stands in signoff/pending after four tree structures (Status below), so release 1.1
-is not fully signed off. Its column gives that run. runs/back_end.rst and runs/runs.rst hold the
-records, and runs/signoff.csv the figures of the 05b1353 run (the 1.0 figures are in its history
-at 4b28c0f).
+Release 1.2 mends five faults of release 1.1's RTL, each with a bench test that fails without
+its mend (runs/repairs.rst), and sizes the outline from the netlist at 53% starting utilization
+again. A clean clone of 112dcc7 placed beside the lock ran `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=12` in 199 minutes and gave **SIGNOFF PASS** (29 checks passed, `lock` compared;
+frozen, rebuilt, levels, faults and record not applicable). Of the own checks, `check-clocks`
+missed the core skew, 0.736 ns against 0.6 ns, and every other passed. The core skew stands in
+signoff/pending (Status below), so release 1.2 is not fully signed off. The tests for three
+mutant survivors were added after 112dcc7 (765b023, 7c2963f), with no change to the RTL or the
+flow; `signoff run --only lock,design,bench,gatesim,coverage,mutants` of d16142c on the same
+build passed every bench run on the RTL and both netlists and caught 96.7% and 90% of the
+mutants. The 1.2 column gives those runs, runs/signoff.csv the figures of the 112dcc7 run, and
+runs/back_end.rst and runs/runs.rst the records (1.0's figures are in the history at 4b28c0f).
 
-| Target | 1.0, 4b28c0f | 1.1, 05b1353 (clean clone, SIGNOFF PASS, check-clocks missed on the core skew) | Source |
+| Target | 1.1, 05b1353 (clean clone, SIGNOFF PASS, check-clocks missed on the core skew) | 1.2, 112dcc7 (clean clone, SIGNOFF PASS, check-clocks missed on the core skew) | Source |
 |---|---|---|---|
-| Function of requirement 1, self-checking bench | all 12 runs pass on the RTL (the nine model-table cases share one), and on the synthesized and final netlists from four start states each | all 12 runs pass on the RTL; the netlists pass from four start states each | sign-off `bench`, `gatesim` |
+| Function of requirement 1, self-checking bench | all 12 runs pass on the RTL; the netlists pass from four start states each | all 12 runs pass on the RTL, with the five repair tests; the netlists pass from four start states each (also with the bench of d16142c) | sign-off `bench`, `gatesim` |
 | Throughput, at most 64 core cycles per cell | rx 38, tx 53 | rx 38, tx 53 | figures of `test=workload` |
 | Parser's last word to playout write, at most 9 cycles | 8 cycles | 8 cycles | `make checks` |
 | Requirement 5 run (clock stops under traffic, under 50,000 cycles) | passes on the RTL and on the final netlist | passes on the RTL and on the final netlist | `test=clock_stop` in `bench` and `gatesim` |
-| Mutants (85% of 30, 70% of 20 in control) | 93.3% and 85%, survivors 2, 29, 94, 96, 97 | 93.3% and 90%, survivors 2, 11, 93, 95 | sign-off `mutants` |
-| Coverage, 90% of lines and branches | 99.4% lines, 98.8% branches | 99.5% lines, 98.7% branches | sign-off `coverage` |
+| Mutants (85% of 30, 70% of 20 in control) | 93.3% and 90%, survivors 2, 11, 93, 95 | 90% and 85% with the bench of 112dcc7 (survivors 2, 11, 15, 93, 95, 96); 96.7% and 90% with the bench of d16142c (survivors 2, 93, 95) | sign-off `mutants` |
+| Coverage, 90% of lines and branches | 99.5% lines, 98.7% branches | 99.5% lines, 98.6% branches | sign-off `coverage` |
 | No control output unknown after reset (four-state) | passes | passes | `make checks` |
-| Starting utilization 53% | 53.06% of the L core | **51.04%** on the same frozen outline, since the gating took cells out | `check-final-floorplan` |
-| Frozen outline, at most 3,396,790 um2 | 2,181.12 x 1,557.36 um, 3,396,789 um2 | the same | sign-off `goals` |
-| Setup met in func and shift, slow corner with OCV | func +0.314 ns, shift +22.691 ns | func +0.143 ns, shift +22.096 ns | sign-off `slack` |
-| Hold met, fast corner too | +0.074 ns at the fast corner | +0.068 ns at the fast corner | sign-off `slack` |
-| Recovery and removal on every reset pin, both corners | recovery +4.138 ns (slow), removal +0.182 ns (fast) | met at both corners | sign-off `slack` |
-| Skew within 0.6 ns per domain, insertion at most 2.7 ns | core 0.474 / 2.390 ns, fabric 0.057 / 1.067, utopia_rx 0.204 / 0.698, utopia_tx 0.346 / 1.229, netref 0.003 / 0.265 | **core 0.635 (missed) / 2.548 ns**, fabric 0.090 / 1.019, utopia_rx 0.133 / 0.837, utopia_tx 0.280 / 1.346, netref 0.003 / 0.316 | `check-clocks`, slow corner, extracted |
-| Clock slew at register pins, 150 ps at the typical corner | met | met (worst 75.2 ps) | sign-off `clocks` |
-| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers within 150 ps of their mean | met; port registers within 23 ps (utopia_rx), 58 (utopia_tx), 101 (voice_rx), 144 (voice_tx) and 27 ps (AHB) | budgets met; port registers within 45, 77, 126, 110 and 20 ps | sign-off `sdc`, `slack`, `clocks`; `check-clocks` |
-| Slew, capacitance, fanout | worst slew 0.545 ns against 0.595 ns, worst capacitance 264 fF against 300 fF | no pin over its limit at any corner | sign-off `electrical` |
-| Static IR drop within 3% | 0.061% VSS, 0.043% VDD, fed at the block's TopMetal1 pins as ideal sources, so an estimate of the block's own share | 0.101%, the same estimate | sign-off `ir` |
-| DC electromigration | worst 0.191 of the limit (VSS Metal1) | worst 0.303 of the limit (VDD Metal1) | `check-em` |
+| Starting utilization 53% | **51.04%** on the outline of the RTL freeze, missed | 53.07% of the L core, on an outline sized from the netlist | `check-final-floorplan` |
+| Outline of the RTL freeze as a ceiling, at most 3,396,790 um2 | 2,181.12 x 1,557.36 um, 3,396,789 um2 | 2,145.60 x 1,530.90 um, 3,284,699 um2 | sign-off `goals` |
+| Setup met in func and shift, slow corner with OCV | func +0.143 ns, shift +22.096 ns | func +0.267 ns, shift +22.584 ns | sign-off `slack` |
+| Hold met, fast corner too | +0.068 ns at the fast corner | +0.050 ns at the fast corner | sign-off `slack` |
+| Recovery and removal on every reset pin, both corners | met at both corners | recovery +5.144 ns (slow), removal +0.181 ns (fast) | sign-off `slack` |
+| Skew within 0.6 ns per domain, insertion at most 2.7 ns | **core 0.635 (missed) / 2.548 ns**, fabric 0.090 / 1.019, utopia_rx 0.133 / 0.837, utopia_tx 0.280 / 1.346, netref 0.003 / 0.316 | **core 0.736 (missed) / 2.659 ns**, fabric 0.209 / 1.005, utopia_rx 0.321 / 1.012, utopia_tx 0.346 / 1.413, netref 0.002 / 0.356 | `check-clocks`, slow corner, extracted |
+| Clock slew at register pins, 150 ps at the typical corner | met (worst 75.2 ps) | met (worst 79.0 ps) | sign-off `clocks` |
+| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers within 150 ps of their mean | budgets met; port registers within 45, 77, 126, 110 and 20 ps | budgets met; port registers within 22 (utopia_rx), 30 (utopia_tx), 103 (voice_rx), 110 (voice_tx) and 24 ps (AHB) | sign-off `sdc`, `slack`, `clocks`; `check-clocks` |
+| Slew, capacitance, fanout | no pin over its limit at any corner | no pin over its limit at any corner (worst slew 0.478 ns against 0.595 ns) | sign-off `electrical` |
+| Static IR drop within 3% | 0.101%, fed at the block's TopMetal1 pins as ideal sources, so an estimate of the block's own share | 0.103% VDD, 0.067% VSS, the same estimate | sign-off `ir` |
+| DC electromigration | worst 0.303 of the limit (VDD Metal1) | worst 0.142 of the limit (VSS Metal1) | `check-em` |
 | No TopMetal2 shape (TM2.bR) | none in the GDS | none in the GDS | `check-topmetal2` |
-| Scan chains shift on the final netlist | all 12 chains (6,856 flops) return their patterns | all 12 chains return their patterns | `check-scan` |
-| No clock gate's enable from an input port | (no such check) | passes, 399 gates | `check-gate-enables` |
-| About 31,000 placed cells (corrected plan: about 46,000) | 47,063 placed (31,654 logic cells at synthesis, 6,856 flops, 6,062 tie cells) | 35,231 placed (24,063 logic cells at synthesis, 6,856 flops, 399 clock gates, 1,343 tie cells) | sign-off `size`, final database |
-| 1.1: power at most 36.0 mW (typical corner, workload) | 55.6 mW | 24.8 mW | sign-off `power`, `goals` |
-| 1.1: cell area at most 760,000 um2 | 818,683 um2 | 748,540 um2 | sign-off `goals` |
-| 1.1: placed cells at most 41,000 | 47,063 | 35,231 | sign-off `goals` |
-| DRC, LVS, antennas, routing | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | DRC clean, LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Scan chains shift on the final netlist | all 12 chains return their patterns | all 12 chains (6,940 flops) return their patterns | `check-scan` |
+| No clock gate's enable from an input port | passes, 399 gates | passes, 401 gates | `check-gate-enables` |
+| About 31,000 placed cells (corrected plan: about 46,000) | 35,231 placed (24,063 logic cells at synthesis, 6,856 flops, 399 clock gates, 1,343 tie cells) | 35,404 placed (24,208 logic cells at synthesis, 6,940 flops, 401 clock gates, 1,330 tie cells) | sign-off `size`, final database |
+| 1.1: power at most 36.0 mW (typical corner, workload) | 24.8 mW | 25.2 mW | sign-off `power`, `goals` |
+| 1.1: cell area at most 760,000 um2 | 748,540 um2 | 755,380 um2 | sign-off `goals` |
+| 1.1: placed cells at most 41,000 | 35,231 | 35,404 | sign-off `goals` |
+| DRC, LVS, antennas, routing | DRC clean, LVS clean, no antenna fault, no router violation | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Equivalence and RTL comparison | pass | pass | sign-off `equiv`, `rtl` |
-| Clock-domain crossings | every crossing with a listed scheme | every crossing with a listed scheme (13 of 13) | sign-off `crossings` |
+| Clock-domain crossings | every crossing with a listed scheme (13 of 13) | every crossing with a listed scheme (15 of 15, the transmit flush flag's chain with an entry of its own) | sign-off `crossings` |
 
 Pictures of the placed, clock-tree and routed stages of the 1.0 run (`make pictures`) are in
 runs/placed.png, runs/clock_tree.png and runs/routed.png, and the global router's congestion
-around the macro rows (`make congestion`) in runs/congestion.txt.
-Those of the release 1.1 run of 05b1353 are runs/gated_placed_05b1353.png,
-runs/gated_clock_tree_05b1353.png, runs/gated_routed_05b1353.png and
-runs/gated_layout_05b1353.png.
+around the macro rows (`make congestion`) in runs/congestion.txt. Those of the release 1.1 run
+of 05b1353 are runs/gated_*_05b1353.png, and those of the release 1.2 run of 112dcc7
+runs/repaired_placed_112dcc7.png, runs/repaired_clock_tree_112dcc7.png,
+runs/repaired_routed_112dcc7.png and runs/repaired_layout_112dcc7.png.
 
 ## RTL freeze and outline
 
 The RTL was frozen at commit 138ea68 (doc/plan.rst, *RTL freeze*). One change followed, for a
-counterexample of the protocol models (3272073), and release 1.1 adds the clock gates (c1b7d1c,
-b6aa779), for the sign-off power of release 1.0. The outline is the die polygon (0, 0),
-(2181.12, 0), (2181.12, 933.66), (1526.88, 933.66), (1526.88, 1557.36), (0, 1557.36) um, with a
-bounding box of 2,181.12 x 1,557.36 um (3,396,789 um2, sign-off's `die_area_um2`).
+counterexample of the protocol models (3272073), release 1.1 added the clock gates (c1b7d1c,
+b6aa779), for the sign-off power of release 1.0, and release 1.2 mends five faults (2ed6d78,
+93c5984, e65cd47, 9667aa9, 0a5b89c). The outline is sized from the synthesized netlist at 53%
+starting utilization, with the outline of the RTL freeze (2,181.12 x 1,557.36 um) as the
+ceiling, sign-off's goal on `die_area_um2`. Release 1.2's outline is the die polygon (0, 0),
+(2145.60, 0), (2145.60, 918.54), (1501.92, 918.54), (1501.92, 1530.90), (0, 1530.90) um, with a
+bounding box of 2,145.60 x 1,530.90 um (3,284,699 um2). Release 1.1 kept the freeze's outline.
 
 ## Release
 
 Release 1.0 is the configuration of doc/plan.rst, *Released configuration* (`VCC_COUNT` 2), built
-from 4b28c0f, whose clean-checkout `make signoff` is the run above: SIGNOFF PASS, and every own
-check passed. The hand-off views of `make views` (GDS, LEF, Liberty at the slow and fast corners,
-netlist, SPEF at both corners, func and shift SDC) come from that run. Its SDC views were read
-alone in new OpenSTA sessions and gave sign-off's worst setup and hold slack within 2 ps at the
-slow, typical and fast corners (runs/views.rst). Release 1.0 stays buildable from 4b28c0f.
+from 4b28c0f, whose clean-checkout `make signoff` gave SIGNOFF PASS with every own check passed.
+Its SDC views were read alone in new OpenSTA sessions and gave sign-off's worst setup and hold
+slack within 2 ps at the slow, typical and fast corners (runs/views.rst). Release 1.0 stays
+buildable from 4b28c0f and stays the fully signed-off release.
 
 Release 1.1 (clock gating and shared tie cells, the targets in signoff/zenith_sar.toml as goals)
-is declared at 05b1353, the same configuration. Its clean-clone `make signoff` gave SIGNOFF PASS
-and met the three targets (24.8 mW, 748,540 um2, 35,231 placed cells); every own check passed but
-`check-clocks` on the core skew (0.635 ns against 0.6 ns), which is listed in signoff/pending
-after four tree structures. The hand-off views of `make views` at 05b1353 come from that run.
-Release 1.0 stays the fully signed-off release.
+is declared at 05b1353. Release 1.2 is declared at 112dcc7, the same configuration with the
+repaired RTL and the outline above. Its clean-clone `make signoff` gave SIGNOFF PASS and met the
+three targets of 1.1 (25.2 mW, 755,380 um2, 35,404 placed cells); every own check passed but
+`check-clocks` on the core skew (0.736 ns against 0.6 ns), which is listed in signoff/pending.
+The hand-off views of `make views` (GDS, LEF, Liberty at the slow and fast corners, netlist,
+SPEF at both corners, func and shift SDC) come from that run. The chip integrator must take the
+new outline and pin positions of doc/integration.rst.
 
 ## Status
 
-Release 1.1, open:
+Release 1.2, open:
 
-- Core skew (`check-clocks`, 0.6 ns): 0.635 ns on the release run of 05b1353 (core registers
-  1.914 to 2.548 ns), the best of four tree structures with the gates, and it stands in
-  signoff/pending. The first three took the gates off their root and hung each one on the
-  register tree: 0.662 ns on the first gated layout (RTL c1b7d1c, flow 207887f), 1.155 ns with gate
-  trees of their own for regions of 24 gates (clean clone of 25491e8), and 1.126 ns one by one
-  with the early leaves padded (clean clone of 20f2245, before its ECO; 1.063 ns on the final
-  layout of c7d0b5c). 05b1353 leaves the gates on the root, so that the tree builder gives them a
-  tree of their own beside the register tree, takes out the builder's buffer in front of the
-  register tree, and hangs again each gate that comes late. What is left is three read gates of
-  the playout ring banks, beside the ring macros, whose registers come about 0.43 ns after the
-  core's mean once extracted; without them the core would span about 0.53 ns. A first clock ECO
-  on the routed database, which moved 29 late gates at once from arrivals read once, made it
-  0.711 ns and was not kept; a clock ECO has to read the arrival after each move
-  (runs/back_end.rst). The limit is the specification's and stays.
-- The tree stage of 05b1353 takes 107 to 110 minutes, about 90 of them hanging 362 gates again
-  one by one.
-- The clean clone of c7d0b5c (the tree before) had failed `parasitics` on one shared tie net,
-  whose extracted network was open across a 0.96 um wrong-way Metal2 jog while its wire and LVS
-  were whole. The run of 05b1353 had no such net, but the extraction of such jogs is not mended.
+- Core skew (`check-clocks`, 0.6 ns): 0.736 ns on the release run of 112dcc7 (core registers
+  1.923 to 2.659 ns), and it stands in signoff/pending. The best figure is 0.635 ns, from release
+  1.1's run of 05b1353 on the same tree structure. Four tree structures with the gates have missed
+  it: 0.662 ns with the gates hung one by one on the register tree (RTL c1b7d1c, flow 207887f),
+  1.155 ns with gate trees of their own for regions of 24 gates (clean clone of 25491e8), 1.126 ns
+  one by one with the early leaves padded (clean clone of 20f2245; 1.063 ns at c7d0b5c), and 0.635
+  ns with the gates on a tree of the builder's own, its buffer in front of the register tree taken
+  out and late gates hung again (05b1353). What is left is the read gates of the playout ring banks
+  beside the ring macros, whose registers come late once extracted. A clock ECO on the routed
+  database that moved 29 late gates at once made 0.711 ns and was not kept; one that reads the
+  arrival after each move is not written (runs/back_end.rst). The limit is the specification's and
+  stays. Release 1.2 changes the RTL and the outline, not the clock tree scripts.
+- The tree stage takes about 110 minutes, most of it hanging some 400 gates again one by one.
+- The extraction of short wrong-way Metal2 jogs can leave a net's extracted network open while its
+  wire and LVS are whole (one shared tie net in the clean clone of c7d0b5c). The later runs had no
+  such net, but the cause is not mended.
 - A broken update term of the context queue's lock-field gate in `channel_context` passes every
-  bench run (19 of 19); a private formal comparison of the unit against release 1.0 caught it.
-  The bench is locked, so this stays a known gap of the bench.
-- Starting utilization: the outline was sized at 53% for release 1.0's netlist (53.06%) and is
-  frozen, and release 1.1 keeps it, so the gated netlist starts at 51.04%. The floorplan check
-  now requires at most 54% and prints a note below 52%, where it had required 53 +/- 1%; meeting
-  53% again would mean a new outline, which the release keeps.
-- Mutant 11 of the gated RTL's draw (bit 7 of the tx packer's header CRC) survives every bench
-  run; the bench is locked for this release, so it has no new test (runs/mutants.rst).
+  bench run; a private formal comparison of the unit against release 1.0 caught it. No bench test
+  has been added for it.
+- Mutants 2, 93 and 95 survive (runs/repairs.rst, runs/mutants.rst).
+- The receive flush flag reaches the rx FIFO's read pointers and the parser's read start directly,
+  beside the parser's registered copy. By a reading of the RTL, no cell or count depends on the
+  edge at which each sees it, because the receive flush keeps no cell; no test with delays covers
+  it (runs/repairs.rst).
+- A transmit packet that straddles two cells of a VCC whose VPI or VCI is rewritten between them
+  leaves its tail in the first cell of the new connection. A receiver of that connection that is
+  out of step discards the tail by the OSF; this was found by reasoning and is not tested.
+- The test of the transmit flush mend is the sign-off crossing check alone, because a zero-delay
+  simulation cannot show the fault. `rx_reset_counts_one_flush` counts the clocks of a cell from
+  its selection cycle, and `tx_move_to_held_phy` expects the cells already queued on PHY 0 to leave
+  before those of PHY 1 once PHY 1 is released; the specification states neither directly.
 - The worst paths and the power table by group of the release run are in runs/back_end.rst.
-- The Liberty views now agree with the flat paths within 0.7 ps on every output of the 4b28c0f
-  layout (603afc1, runs/views.rst): a report ahead of `write_timing_model` had counted each
-  output's load twice, 82 ps at slow and 34 ps at fast on `voice_rx_valid`.
 
 Release 1.0:
 
@@ -216,7 +223,8 @@ layout), `check-gate-enables` (no clock gate's enable traced back to an input po
 `check-scan` (a pattern shifted through every chain of the final netlist) and `check-em` (DC
 electromigration of the grid from the sign-off IR currents). It fails unless the command prints
 SIGNOFF PASS and every own check passes. The run of 4b28c0f took 101 minutes in all, about an
-hour of it for the flow on 8 threads. `make signoff SIGNOFF_FLAGS=--record` also writes the
+hour of it for the flow on 8 threads, and that of 112dcc7 199 minutes, 111 of them in the tree
+stage. `make signoff SIGNOFF_FLAGS=--record` also writes the
 run's figures to runs/signoff.csv.
 
 The hand-off views, from `make views`, are in `build/views`:
@@ -234,5 +242,5 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`,
 `views` run the flow stages, each again only when the content of its inputs or the values of
 its settings change; `make pictures` and `make congestion` draw the stage pictures and the
 global-route congestion excerpt; `make model` runs the protocol models and `make bench-vcc` the
-bench at `VCC_COUNT` 3 and 4 (both outside CI; the last `make bench-vcc` passed all 32 runs, on
-the bench changes that became a1f6b36, runs/mutants.rst); `make bench` runs the bench alone.
+bench at `VCC_COUNT` 3 and 4 (both outside CI; the last `make bench-vcc`, at 112dcc7, passed all
+32 runs); `make bench` runs the bench alone.
