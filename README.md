@@ -114,8 +114,9 @@ Release 1.2, open:
   1.155 ns with gate trees of their own for regions of 24 gates (clean clone of 25491e8), 1.126 ns
   one by one with the early leaves padded (clean clone of 20f2245; 1.063 ns at c7d0b5c), and 0.635
   ns with the gates on a tree of the builder's own, its buffer in front of the register tree taken
-  out and late gates hung again (05b1353). What is left is the read gates of the playout ring banks
-  beside the ring macros, whose registers come late once extracted. A clock ECO on the routed
+  out and late gates hung again (05b1353). What is left is the read-data registers behind the SRAM
+  wrappers' byte gates beside the macros, which come late once extracted (on 112dcc7 the
+  transmit pool, ring bank 1 and context bytes, up to 2.659 ns against a mean of 2.211 ns). A clock ECO on the routed
   database that moved 29 late gates at once made 0.711 ns and was not kept; one that reads the
   arrival after each move is not written (runs/back_end.rst). The limit is the specification's and
   stays. Release 1.2 changes the RTL and the outline, not the clock tree scripts.
