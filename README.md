@@ -39,7 +39,7 @@ runs/back_end.rst and runs/runs.rst the records (1.0's figures are in the histor
 
 | Target | 1.1, 05b1353 (clean clone, SIGNOFF PASS, check-clocks missed on the core skew) | 1.2, 112dcc7 (clean clone, SIGNOFF PASS, check-clocks missed on the core skew) | Source |
 |---|---|---|---|
-| Function of requirement 1, self-checking bench | all 12 runs pass on the RTL; the netlists pass from four start states each | all 12 runs pass on the RTL, with the five repair tests; the netlists pass from four start states each (also with the bench of d16142c) | sign-off `bench`, `gatesim` |
+| Function of requirement 1, self-checking bench | all 12 runs pass on the RTL; the netlists pass from four start states each | all 12 runs pass on the RTL, with the tests of four repairs; the netlists pass from four start states each (also with the bench of d16142c) | sign-off `bench`, `gatesim` |
 | Throughput, at most 64 core cycles per cell | rx 38, tx 53 | rx 38, tx 53 | figures of `test=workload` |
 | Parser's last word to playout write, at most 9 cycles | 8 cycles | 8 cycles | `make checks` |
 | Requirement 5 run (clock stops under traffic, under 50,000 cycles) | passes on the RTL and on the final netlist | passes on the RTL and on the final netlist | `test=clock_stop` in `bench` and `gatesim` |
