@@ -331,8 +331,8 @@ core's copies of the domain's pointers are at 0.
   to its 16 buffers.
 * While netref is held, the playout tick comes from the core divider (TICK_DIVIDER) and
   playout goes on. The divider starts a full period when the hold asserts. After the
-  release the first tick from netref comes one netref cycle later than a full TICK_PRESCALE
-  period counted from the release. After a core reset the first ticks come
+  release the tick from netref counts TICK_PRESCALE from the release, so the first one comes at
+  the TICK_PRESCALE-th netref edge after it. After a core reset the first ticks come
   from the divider until netref has been seen running.
 
 Reset of one domain

@@ -104,8 +104,8 @@ back into core. No other domain is reset.
    * - netref
      - 64 core cycles (533 ns)
      - Tick from TICK_DIVIDER, which starts a full period when the hold asserts
-     - Tick from TICK_PRESCALE, the first one a full period and one netref cycle after the
-       release
+     - Tick from TICK_PRESCALE, counted from the release, so the first one comes at the
+       TICK_PRESCALE-th netref edge after it
 
 STATUS bits 1 to 3 show each hold while it lasts. A hold that the monitor asserts while the port
 reset is released, after the clock has been seen since that reset, is a clock stop. It is
