@@ -316,8 +316,9 @@ core's copies of the domain's pointers are at 0.
   received and the cell being parsed are lost. A cell was lost if, in the last cycles before
   the flush, the FIFO held a committed cell, the parser was busy with a cell, or a cell was in
   progress at the port (a flag that the core samples through a synchronizer). A cell is in
-  progress from the cycle in which ``utopia_rx_enb_n`` is driven low for it until two cycles
-  after its commit, so a stop in its selection cycle, which moves no word, loses nothing. Only
+  progress from the edge that ends the cycle in which ``utopia_rx_enb_n`` is driven low for it,
+  where the PHY samples the enable, until two cycles after its commit. A stop in the selection
+  cycle or in the cycle after it moves no word and loses nothing. Only
   when a cell was lost, at the end of the flush, ``rx_cells_flushed`` counts one event, an abort
   event is sent for every VCC with a partial packet, and every VCC is put out of step, so that
   it starts at the OSF of its next cell without counting an error. A flush is judged only from

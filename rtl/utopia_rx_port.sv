@@ -35,6 +35,7 @@ module utopia_rx_port (
   logic [3:0]  cell_ready;
   logic [1:0]  pending_cells;
   logic [1:0]  pending_next;
+  logic [1:0]  cells_unsampled;
   logic        select_point;
   logic        room;
   logic        choose;
@@ -84,6 +85,7 @@ module utopia_rx_port (
   assign select_point = (state == PORT_IDLE) || ((state == PORT_RECEIVE) && (transfer_count == 5'd26));
   assign choose = select_point && choice_found && room;
   assign pending_next = pending_cells + 2'(choose) - 2'(fifo_wr_commit);
+  assign cells_unsampled = 2'(choose) + 2'(state == PORT_SELECT);
 
   // poll, select and enable
   always_ff @(posedge clk or negedge rst_n) begin
@@ -190,10 +192,10 @@ module utopia_rx_port (
       status_write <= word_valid && (word_index == 5'd26);
       commit_d1 <= fifo_wr_commit;
 
-      // A cell counts from the cycle in which enb_n falls for it, not from its selection, because a
-      // stop in the selection cycle moves no word. The flag is held two cycles past the commit, so
-      // the core sees either the flag or the cell.
-      cell_active <= (pending_next != 2'(choose)) || fifo_wr_commit || commit_d1;
+      // A cell counts from the edge at which the PHY samples enb_n low, the one after the edge that
+      // drives it, because a stop before then moves no word. The flag is held two cycles past the
+      // commit, so the core sees either the flag or the cell.
+      cell_active <= (pending_next > cells_unsampled) || fifo_wr_commit || commit_d1;
 
       if (word_valid && (word_index == 5'd0)) begin
         cell_phy <= selected_phy;
