@@ -34,6 +34,14 @@ export BACK_REPAIR_PASSES = 50
 export BACK_SLEW_MARGIN = 40
 export BACK_CAP_MARGIN = 40
 
+# clock ECO on the routed layout
+# Rounds read the extracted core arrivals and stop once the core skew is within BACK_CLOCK_ECO_SKEW. A round
+# brings the sinks into the window of BACK_CLOCK_ECO_WINDOW that holds most of them, which leaves room for
+# the error of its estimates against the 0.6 ns limit.
+export BACK_CLOCK_ECO_ROUNDS = 2
+export BACK_CLOCK_ECO_SKEW = 0.56
+export BACK_CLOCK_ECO_WINDOW = 0.52
+
 # routing
 export BACK_ADJUST_METAL2 = 0.65
 export BACK_ADJUST_METAL3 = 0.5
@@ -62,17 +70,22 @@ BACK_CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/
 BACK_GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/global_route.tcl
 BACK_ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/route.tcl
 BACK_EXTRACT_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/extract.tcl
-BACK_ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_2_route_slow.spef $(FLOW_RESULTS)/5_2_route_fast.spef \
-  $(FLOW_STAGE) $(BACK_DIR)/scripts/eco.tcl
+BACK_CLOCK_ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_2_route_slow.spef $(FLOW_RESULTS)/5_2_route_fast.spef \
+  $(FLOW_STAGE) $(BACK_DIR)/scripts/clock_eco.tcl $(BACK_DIR)/scripts/eco_procs.tcl $(BACK_DIR)/scripts/extract.tcl
+BACK_CLOCK_ECO_SETTINGS = $(foreach name,BACK_CLOCK_ECO_ROUNDS BACK_CLOCK_ECO_SKEW BACK_CLOCK_ECO_WINDOW BACK_TREE_BUFFERS \
+  BACK_HANG_REACH BACK_HANG_TOLERANCE BACK_CTS_CLUSTER_SIZE BACK_DIODE,$(name)=$($(name)))
+BACK_ECO_INPUTS = $(FLOW_RESULTS)/5_2_clock.odb $(FLOW_RESULTS)/5_2_clock_slow.spef $(FLOW_RESULTS)/5_2_clock_fast.spef \
+  $(FLOW_STAGE) $(BACK_DIR)/scripts/eco.tcl $(BACK_DIR)/scripts/eco_procs.tcl
 BACK_FINISH_INPUTS = $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/finish.tcl
 BACK_VIEW_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef \
   $(FLOW_STAGE) $(BACK_DIR)/scripts/views.tcl $(BACK_DIR)/scripts/sdc_views.tcl
 
-.PHONY: cts grt route eco finish views check-clocks check-gate-enables check-topmetal2 clean-back
+.PHONY: cts grt route clock-eco eco finish views check-clocks check-gate-enables check-topmetal2 clean-back
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
+clock-eco: $(FLOW_RESULTS)/5_2_clock.odb
 eco: $(FLOW_RESULTS)/5_3_eco.odb
 finish: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/reports/6_final.png
 views: $(BACK_VIEWS)/zenith_sar_slow.lib $(BACK_VIEWS)/zenith_sar_fast.lib $(BACK_VIEWS)/zenith_sar.lef \
@@ -88,6 +101,8 @@ $(FLOW_STAMPS)/route.sha: $(BACK_ROUTE_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_ROUTE_INPUTS),$(BACK_ROUTE_SETTINGS))
 $(FLOW_STAMPS)/extract.sha: $(BACK_EXTRACT_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_EXTRACT_INPUTS),)
+$(FLOW_STAMPS)/clock_eco.sha: $(BACK_CLOCK_ECO_INPUTS) flow-stamp-force
+	$(call back_stamp,$(BACK_CLOCK_ECO_INPUTS),$(BACK_CLOCK_ECO_SETTINGS))
 $(FLOW_STAMPS)/eco.sha: $(BACK_ECO_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_ECO_INPUTS),$(BACK_ROUTE_SETTINGS) BACK_ECO_HOLD_MARGIN=$(BACK_ECO_HOLD_MARGIN) BACK_ECO_LONG_BUFFER=$(BACK_ECO_LONG_BUFFER) BACK_ECO_REACH=$(BACK_ECO_REACH))
 $(FLOW_STAMPS)/finish.sha: $(BACK_FINISH_INPUTS) flow-stamp-force
@@ -111,6 +126,25 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 # parasitics of the routed layout
 $(FLOW_RESULTS)/5_2_route_slow.spef $(FLOW_RESULTS)/5_2_route_fast.spef &: $(FLOW_STAMPS)/extract.sha
 	$(call RUN_STAGE,extract,5_2_extract)
+
+# clock ECO in rounds, each extracted in a session of its own, and a last session that measures the
+# last round; the database with the least core skew goes on, the routed one if no round improved it
+$(FLOW_RESULTS)/5_2_clock.odb $(FLOW_RESULTS)/5_2_clock_slow.spef $(FLOW_RESULTS)/5_2_clock_fast.spef &: $(FLOW_STAMPS)/clock_eco.sha
+	rm -f $(FLOW_RESULTS)/5_2_clock*
+	for round in $$(seq 1 $$(( $(BACK_CLOCK_ECO_ROUNDS) + 1 ))); do \
+	  $(call RUN_STAGE,clock_eco,5_2_clock_$$round) CLOCK_ECO_ROUND=$$round || exit 1; \
+	  if [ "$$(cat $(FLOW_RESULTS)/5_2_clock_edits.txt)" = 0 ]; then break; fi; \
+	  $(call RUN_STAGE,extract,5_2_clock_extract_$$round) EXTRACT_INPUT=5_2_clock_$$round EXTRACT_OUTPUT=5_2_clock_$$round || exit 1; \
+	done
+	cd $(FLOW_RESULTS); \
+	best=$$(for file in 5_2_clock_*_skew.txt; do echo "$$(cat $$file) $${file%_skew.txt}"; done | sort -g | head -n 1 | cut -d ' ' -f 2); \
+	if [ -z "$$best" ]; then echo "clock eco: no round was measured"; exit 1; fi; \
+	if [ "$$best" = 5_2_clock_0 ]; then \
+	  cp 5_route.odb 5_2_clock.odb; cp 5_2_route_slow.spef 5_2_clock_slow.spef; cp 5_2_route_fast.spef 5_2_clock_fast.spef; \
+	else \
+	  cp $$best.odb 5_2_clock.odb; cp $${best}_slow.spef 5_2_clock_slow.spef; cp $${best}_fast.spef 5_2_clock_fast.spef; \
+	fi; \
+	echo "clock eco: $$best kept, core skew $$(cat $${best}_skew.txt) ns"
 
 # hold repair on the extracted routed layout, with the touched nets routed again
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha
@@ -163,7 +197,7 @@ check-topmetal2: $(FLOW_RESULTS)/6_final.gds
 
 clean-back:
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_STAMPS)/cts.sha \
-	  $(FLOW_STAMPS)/grt.sha $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/extract.sha $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/finish.sha $(FLOW_STAMPS)/views.sha
+	  $(FLOW_STAMPS)/grt.sha $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/extract.sha $(FLOW_STAMPS)/clock_eco.sha $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/finish.sha $(FLOW_STAMPS)/views.sha
 	rm -rf $(BACK_VIEWS)
 
 # stage pictures

@@ -1,43 +1,25 @@
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 set ::clock_tree_built 1
-open_stage $results/5_route.odb
+open_stage $results/5_2_clock.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 # extracted parasitics of the routed layout, from their own session
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_2_route_$corner.spef
+  read_spef -corner $corner $results/5_2_clock_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
-
-# Nets whose pins change are recorded, so that only their wires are taken up again.
-proc net_pins {} {
-  set pins {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      lappend terms [$iterm getName]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
 
 # hold
 # Hold is repaired in the flow's reading, with scan_en free, so that shift paths get their buffers, and
 # setup then in the func reading that sign-off times. Fill goes first, so that the new cells find room.
 remove_fillers
 set before [net_pins]
-set locations {}
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
+set places [instance_places]
 global_route -start_incremental
 
 # long routes
@@ -110,66 +92,8 @@ repair_timing -setup -setup_margin $::env(BACK_SETUP_MARGIN) -max_passes $::env(
   -skip_buffer_removal
 detailed_placement
 
-# wires of every net whose pins changed, or whose cells moved, turned or were resized
-set after [net_pins]
-set touched {}
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set place [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if {[dict exists $locations $name] && [dict get $locations $name] ne $place} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        dict set touched [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-# The detailed router cannot read back its own wires to the off-grid pins of the macros and ports
-# (DRT-1010, a non-orthogonal wire), so those nets are routed again too.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set off_grid [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set off_grid 1
-    }
-  }
-  if {$off_grid} {
-    dict set touched [$net getName] 1
-  }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [destroy_touched_wires $before $places] nets rerouted"
 global_route -end_incremental
-
-# route
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  repair_antennas $::env(BACK_DIODE) -iterations 1
-  detailed_placement
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-}
-check_antennas -report_file $reports/5_3_eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 62 "nets are left unrouted after the ECO"
-}
+route_again 5_3_eco
 report_design_area
 save_stage 5_3_eco

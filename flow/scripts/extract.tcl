@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] stage.tcl]
 set ::clock_tree_built 1
-open_stage $results/5_route.odb
+# The routed layout is extracted unless another stage's database is named.
+set input 5_route
+set output 5_2_route
+if {[info exists ::env(EXTRACT_INPUT)]} {
+  set input $::env(EXTRACT_INPUT)
+  set output $::env(EXTRACT_OUTPUT)
+}
+open_stage $results/$input.odb
 
 # Extraction has a session of its own, because it drops the router's patches from the database, and the
 # router then found 97,000 minimum-area faults when it was asked to mend a few nets. The kit's rules have
@@ -12,5 +19,5 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach {corner factor} {slow 1.12 fast 0.88} {
   adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-  write_spef $results/5_2_route_$corner.spef
+  write_spef $results/${output}_$corner.spef
 }
