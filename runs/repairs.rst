@@ -1,6 +1,9 @@
-=====================================
-Repairs of release 1.1's RTL (1.2)
-=====================================
+===========================
+Repairs of the released RTL
+===========================
+
+Release 1.2
+===========
 
 Five faults of release 1.1's RTL were mended for release 1.2. Each has a bench test, written from
 the specification, that fails on the RTL of 91b6376 and passes on the mended RTL. The tests were run with the sign-off bench's Verilator build, each alone on
@@ -9,7 +12,7 @@ every run passed. The crossing fault of the transmit flush cannot be shown by a 
 simulation, so its evidence is the sign-off crossing check on a placed database.
 
 Receive cell counted from its selection
-=======================================
+---------------------------------------
 
 ``utopia_rx_port`` set ``cell_active`` from ``pending_next != 0``, so a cell counted as in
 progress from the cycle that selected its PHY, before ``utopia_rx_enb_n`` fell for it. A clock
@@ -26,7 +29,7 @@ cycles, in two rounds. On 91b6376:
    ERROR 42264.2 ns: stop_in_selection_cycle: round 0: rx_cells_flushed counted 1 for a stop in the selection cycle, expected 0
 
 Two flushes for one short port reset
-====================================
+------------------------------------
 
 After a short utopia_rx port reset the toggle flop stays silent for the reset and 2 to 3 cycles
 after it, which reached the monitor's threshold of 16 core cycles just after the domain had left
@@ -51,7 +54,7 @@ The test counts the clocks of a cell from the selection cycle, which the specifi
 name.
 
 Partial packet kept across a VCC_CONFIG write
-=============================================
+---------------------------------------------
 
 The parser changed a VCC's open packet, step and SN state only at a cell of that VCC, a flush or
 a core reset. A disabled VCC's accepted packet therefore held its channel against every other
@@ -71,7 +74,7 @@ disable and later enable, with the new connection's first cell carrying a foreig
    ERROR 69601.7 ns: vcc_config_ends_partial_packet: disable: 0 of the 6 vcc 1 packets played (0 counted), 7 dropped, expected 6 played and 2 dropped
 
 Moved cell written into a full queue
-====================================
+------------------------------------
 
 ``tx_packer`` checked the PHY queue of ``cfg_vcc_phy`` in the cycle of the move decision but took
 ``stage_queue`` and the header's VPI and VCI from the configuration one cycle later, at the copy.
@@ -87,7 +90,7 @@ each of 90 core-cycle offsets over a cell time. On 91b6376 the write at offset 5
    tx_move_to_held_phy: the write 53 core cycles after the start of a vcc 0 cell on PHY 0 lost, duplicated or reordered cells
 
 Transmit flush without a register of its own
-============================================
+--------------------------------------------
 
 The transmit flush flag rises at any point of a core cycle, and it went straight to the packer's
 staging state, its commit and count, its move decision and the tx FIFO's write pointers. A flop
@@ -124,7 +127,7 @@ judges a lost cell from samples taken before the flush, so a one-edge split chan
 the specification states. This is by reading the RTL; no test with delays covers it.
 
 Mutants of the mended RTL
-=========================
+-------------------------
 
 ``signoff run --only lock,design,bench,coverage,mutants`` in CI at 112dcc7 passed (coverage 211 s,
 bench 217 s, mutants 454 s) with five survivors: 2, 11, 93 and 95 of release 1.1, and 15, new to
@@ -180,3 +183,36 @@ By a reading of the RTL, survivor 2 shows only when four short packets are kept 
 reader's output queue while ``voice_rx_ready`` is 0 and ring reads are delayed by receive writes.
 No test for it was written.
 Survivors 93 and 95 are those of release 1.1 (runs/mutants.rst).
+
+Release 1.3
+===========
+
+One fault of release 1.2's RTL was mended for release 1.3 (e53733b). Its bench test fails on the
+RTL of c4aa79a and passes on the mended RTL, where every run of the bench (12 runs, Verilator,
+seed 1) passed.
+
+Receive cell counted from the edge that drives its enable
+---------------------------------------------------------
+
+After the mend of release 1.2, ``cell_active`` counted a cell from the edge that moves the port
+from ``PORT_SELECT`` to ``PORT_RECEIVE`` and drives ``utopia_rx_enb_n`` low. The PHY samples the
+enable only at the next edge, so a clock stop between the two moves no word, yet the parser took
+it for a stop that cut a cell: it counted a flush, put every VCC out of step and aborted the
+straddling packet. The flag now leaves out, besides a cell chosen in the same cycle, the cell
+whose selection cycle it is, so a cell counts from the edge that ends its enable cycle.
+
+Test ``stop_in_enable_cycle`` (run ``clock_stop``) has the setup of ``stop_in_selection_cycle``
+(a packet of LI 40 straddling into the VCC's next cell, the FIFO empty and the parser idle) and
+stops ``clk_utopia_rx`` 1 ns after the edge that follows the selection edge, once it has seen
+``utopia_rx_enb_n`` at 0 there, for 300 core cycles, in two rounds. On c4aa79a it fails with 10
+errors, among them:
+
+.. code-block:: text
+
+   ERROR   42264.2 ns: stop_in_enable_cycle: round 0: rx_cells_flushed counted 1 for a stop before the first word, expected 0
+   ERROR   42264.2 ns: stop_in_enable_cycle: round 0: packet 3 (vcc 0 cid 85 li 40 uui 6 channel 21 seq 6) not played
+   ERROR   42264.2 ns: stop_in_enable_cycle: round 0: rx_packets_dropped grew by 2, expected 1
+
+With the mend it passes, with no flush counted and as many drops as the model counts (the
+packets of CID 250, which has no lane).
+
