@@ -1051,6 +1051,9 @@ left a VCC's partial packet open, a moved cell whose PHY, VPI and VCI were read 
 its PHY queue was checked, and a transmit flush flag that reached the packer's registers
 without a register of its own. The rules are those of *Receive*, *Transmit* and *Clock stop*.
 
+The fourth change, for release 1.3, counts a receive cell as in progress from the edge at which
+the PHY samples its enable, one edge later than before (*Clock stop*).
+
 Released configuration
 ----------------------
 
@@ -1370,6 +1373,17 @@ the early leaves padded); once extracted they left the core skew at 0.66 to 1.16
 0.15 ns late, and pads, in rounds, any gate whose registers arrive more than 50 ps early and any
 register more than 0.15 ns ahead of its clock's mean. The skew and insertion limits apply to
 gated registers as to all others.
+
+The tree is estimated at placement, and a few branches come out early or late only once the
+layout is routed and extracted, most of them small gated groups whose registers stand apart.
+A clock ECO therefore follows the route. It reads the slow-corner arrival of every core sink from
+the extracted layout and keeps the 0.52 ns window that holds the most sinks. An early sink, or a
+leaf whose sinks are all early, gets ``sg13g2_buf_4`` pads in front of it, as many as the pads'
+measured delay needs. A late sink's gate, its leaf buffer or the sink itself is moved to a nearby
+ungated net whose nearest load arrives earlier by the shift that the branch needs, and never to a
+gated net. The voice port registers stay, since their interfaces' windows are their own. The
+changed nets are routed again and extracted, at most twice, and the database with the least
+core skew goes on to the hold ECO. A layout whose core skew is within 0.56 ns is left as it is.
 
 The enable path ends at the gate's latch, which closes at the rising edge at the gate. The gate
 is clocked ahead of its registers by its depth, which at the slow corner is about 0.35 ns for a
