@@ -81,18 +81,7 @@ puts "long nets given a buffer: $eco_buffers"
 # repair_design at this point left a buffer driving 290 fF with a 1.8 ns edge, and an estimate from the
 # placement cannot be mixed with the extracted values (EST-0104). Slew and capacitance are therefore
 # repaired at global route, with wide margins, and this stage adds only hold buffers, which drive short
-# nets beside their loads, and resizes cells for area and setup.
-
-# area
-# Cells that the earlier repairs sized up against estimates, and that have setup slack to spare, are
-# sized down first, in the func reading, and the hold and setup repairs below start from them. Without
-# this step the cell area came out over its target.
-set ::flow_scan_en_free 0
-read_sdc $::flow_dir/constraints/zenith_sar_func.sdc
-repair_timing -recover_power 100 -setup_margin $::env(BACK_SETUP_MARGIN)
-report_design_area
-read_constraints
-
+# nets beside their loads, and resizes cells for setup.
 repair_timing -hold -hold_margin $::env(BACK_ECO_HOLD_MARGIN) -max_buffer_percent 20
 set ::flow_scan_en_free 0
 read_sdc $::flow_dir/constraints/zenith_sar_func.sdc
