@@ -9,7 +9,7 @@ clocks, resets and scan face the pads on the west edge, and the AHB-Lite registe
 south edge. The block is built with ``VCC_COUNT`` = 2, so ``voice_tx_room`` is 2 bits wide.
 Ports and registers are specified in *Zenith-SAR interface*, and resets and clock stop in
 *Zenith-SAR resets and clock stop*. Figures from a layout below come from ``make signoff`` at
-commit 112dcc7, run from a clean checkout.
+commit 98b5e6f, run from a clean checkout.
 
 Outline and pins
 ================
@@ -27,7 +27,7 @@ Signal pins are 0.2 x 0.8 um on Metal2 (south edge and the notch's south-facing 
 (west edge and the notch's west-facing edge). On each edge the pins follow the order below, at a
 pitch of 4.2 um on the west edge. The notch pins are spread over the middle half of each notch
 edge in the interface block's order (*Zenith-SAR interface*, section *Pin order*). Positions are
-those of the LEF of ``make signoff`` at 112dcc7.
+those of the LEF of ``make signoff`` at 98b5e6f.
 
 .. list-table::
    :header-rows: 1
@@ -74,33 +74,33 @@ Clocks and port budgets
      - 120 MHz (8.333 ns)
      - board oscillator via pad
      - main clock
-     - 1.92 to 2.66
+     - 2.10 to 2.67
    * - ``clk_fabric``
      - 80 MHz (12.5 ns)
      - chip fabric, AHB-Lite
      - asynchronous
-     - 0.80 to 1.01
+     - 0.79 to 0.99
    * - ``clk_utopia_rx``
      - 50 MHz (20.0 ns)
      - PHY via pad
      - asynchronous, may stop
-     - 0.69 to 1.01
+     - 0.73 to 0.99
    * - ``clk_utopia_tx``
      - 50 MHz (20.0 ns)
      - PHY via pad
      - asynchronous, may stop
-     - 1.07 to 1.41
+     - 1.06 to 1.38
    * - ``clk_netref``
      - 8.192 MHz (122.07 ns)
      - network timing reference
      - asynchronous, may stop, paces playout
-     - 0.35 to 0.36
+     - 0.32 to 0.33
 
 The five clocks are asynchronous to each other. Every bit that crosses between them inside the
 block passes a synchronizer or is held stable under a synchronized qualifier, so the chip needs
 no phase relation between them. Setup uncertainty is 3% of each period and hold uncertainty
 50 ps. The insertion delays are the clock arrivals at the registers at the slow corner on the
-extracted layout (``check-clocks`` of ``make signoff`` at 112dcc7).
+extracted layout (``check-clocks`` of ``make signoff`` at 98b5e6f).
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +131,8 @@ The external delays above are what the chip may use outside the block, and the m
 every port. "At the block's registers" means the clock arrival at the register nearest the mean
 arrival of that clock's registers. The block's insertion delay is therefore no part of these
 budgets, and the chip must balance the neighbouring logic's clock against it. The port registers
-of each interface hang on one subtree and stay within 150 ps of their mean (22 to 110 ps in
-``make signoff`` at 112dcc7). Every output is driven from a register, and no path runs from an
+of each interface hang on one subtree and stay within 150 ps of their mean (19 to 102 ps in
+``make signoff`` at 98b5e6f). Every output is driven from a register, and no path runs from an
 input to an output. The block is timed with an ``sg13g2_buf_2`` driving each input, 50 fF on
 each UTOPIA output and 20 fF on every other output.
 
@@ -147,29 +147,29 @@ Supply
 The block has one supply, VDD and VSS, and the SRAM macros' VDD!, VDDARRAY! and VSS! are joined
 to it inside. Its supply pins are upright TopMetal1 straps, 3.0 um wide, on a pitch of 50 um for
 each net, with every VDD strap 25 um east of a VSS strap (22 um between their edges). In the LEF
-of ``make signoff`` at 112dcc7 each net has 42 straps, VSS centred at x = 30.16 + 50k um and VDD
+of ``make signoff`` at 98b5e6f each net has 42 straps, VSS centred at x = 30.16 + 50k um and VDD
 at x = 55.16 + 50k um for k = 0 to 41. The straps west of the notch (30 of VSS, 29 of VDD) run
 up to y = 1,512.2 um, and those under the notch (12 of VSS, 13 of VDD) end at y = 916.90 um. Inside the block the straps
 connect through via stacks to the Metal1 rails of the cell rows, and over each SRAM macro to
 Metal5 straps that cross the macro's Metal4 supply stripes. The LEF obstructs Metal1 to
 TopMetal1 over the whole L, so the chip connects to the straps from TopMetal2 through TopVia2.
 
-The static IR drop in ``make signoff`` at 112dcc7 was 0.067% on VSS (0.81 mV) and 0.103% on VDD
-(1.23 mV), at 1.2 V with the instance power of the bench's workload run at the typical corner
-(25.2 mW). The analysis feeds each net at its 43 TopMetal1 pins as ideal sources, so the figure
+The static IR drop in ``make signoff`` at 98b5e6f was 0.063% on VSS (0.76 mV) and 0.096% on VDD
+(1.16 mV), at 1.2 V with the instance power of the bench's workload run at the typical corner
+(25.9 mW). The analysis feeds each net at its 43 TopMetal1 pins as ideal sources, so the figure
 is the block's own share of the 3% limit per rail. The chip grid's drop down to those pins adds
-to it and must stay within the remaining 2.89%.
+to it and must stay within the remaining 2.90%.
 
 The DC current density of the grid is checked against the limits of the SG13G2 Process
 Specification (section 2.15, Maximum Current Densities), which hold for 11 years at 105 C. The
 specification gives no rule for any other temperature, so the same limits are applied at the
-125 C sign-off corner. In ``make signoff`` at 112dcc7 the worst grid segment, on Metal1 of VSS,
-carried 0.142 of its limit. As an estimate only, Black's equation with a current exponent of 2 and
+125 C sign-off corner. In ``make signoff`` at 98b5e6f the worst grid segment, on Metal1 of VDD,
+carried 0.162 of its limit. As an estimate only, Black's equation with a current exponent of 2 and
 an activation energy of 0.7 to 0.9 eV, which the kit does not state, puts the limits at 125 C at
-0.50 to 0.58 of those at 105 C, and that segment at 0.29 of its limit at most.
+0.50 to 0.58 of those at 105 C, and that segment at 0.33 of its limit at most.
 
 TopMetal2 is left to the chip. The block draws no shape on TopMetal2 or TopVia2, and
-``check-topmetal2`` found none in the GDS of ``make signoff`` at 112dcc7. The LEF has no
+``check-topmetal2`` found none in the GDS of ``make signoff`` at 98b5e6f. The LEF has no
 obstruction on TopMetal2, so the chip's straps and rings may cross the whole block. They must
 keep the kit's rule TM2.bR, which asks 5.0 um between TopMetal2 lines where one of them is wider
 than 5.0 um and they run side by side for more than 50 um. The kit's KLayout deck checks TM2.bR
@@ -181,7 +181,7 @@ Scan
 The block has 12 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``, shifted on the rising
 edge of its clock. No chain mixes clock domains, so the chains need no lockup latch and the
 clocks no phase relation in shift. The lengths are those of ``check-scan`` in ``make signoff``
-at 112dcc7, which shifted a pattern through every chain of the final netlist.
+at 98b5e6f, which shifted a pattern through every chain of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +210,8 @@ The tester holds ``scan_mode`` and ``scan_en`` at 1 and every reset port at 1, a
 clock at 25 MHz (40 ns). Each scan input must arrive no later than 12.0 ns after its chain's
 clock edge at the registers, and each scan output is valid at least 12.0 ns before the next
 edge, with a setup uncertainty of 1.2 ns. ``scan_en`` is timed against ``clk_core`` in the same
-way. ``make signoff`` at 112dcc7 met shift setup with 22.584 ns of slack (24.858 ns at the
-outputs) and shift hold with 0.050 ns at the fast corner. Shift is the only test mode that the
+way. ``make signoff`` at 98b5e6f met shift setup with 22.539 ns of slack and shift hold with
+0.046 ns at the fast corner. Shift is the only test mode that the
 constraints cover, and capture is not timed. Why the resets must be held is explained in
 *Zenith-SAR resets and clock stop*, section *Scan shift*.
 

@@ -350,3 +350,33 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - 0 (sign-off drc)
      - 35,404 placed
      - 755,380 (sign-off)
+   * - make signoff, clean clone beside the lock, the receive mend of release 1.3 without a clock ECO (:doc:`back_end`)
+     - e53733b
+     - GDS, SIGNOFF FAIL (goal ``cell_area_um2``); ``check-clocks``: core skew 0.780 ns and insertion 2.825 ns missed
+     - +0.006 / 0.0 (sign-off)
+     - +22.529 (sign-off)
+     - +0.045 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 35,946 placed
+     - 762,309 (sign-off)
+   * - make signoff, clean clone beside the lock, with the clock ECO; release 1.3 (:doc:`back_end`)
+     - 98b5e6f
+     - GDS, SIGNOFF FAIL (goal ``cell_area_um2`` alone); every own check passed, core skew 0.576 ns
+     - +0.059 / 0.0 (sign-off)
+     - +22.539 (sign-off)
+     - +0.046 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 35,893 placed
+     - 761,785 (sign-off)
+   * - The same checkout at a9ce0bf from the hold ECO on, with a down-sizing step ahead of the hold repair (:doc:`back_end`)
+     - a9ce0bf
+     - final database, stopped before sign-off
+     - -0.203 / -0.203 (final stage)
+     - not timed
+     - +0.041 (final stage, fast)
+     - 0
+     - 0 (router)
+     - not counted
+     - 753,571 (final stage, design area less the macros)
