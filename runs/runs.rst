@@ -380,3 +380,13 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - 0 (router)
      - not counted
      - 753,571 (final stage, design area less the macros)
+   * - The same checkout at 0e0c751, make signoff again from the hold ECO on, with the goal in the pending list (:doc:`back_end`)
+     - 0e0c751
+     - GDS, SIGNOFF OPEN (goal ``cell_area_um2`` pending); every own check passed, core skew 0.576 ns
+     - +0.059 / 0.0 (sign-off)
+     - +22.539 (sign-off)
+     - +0.046 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 35,893 placed
+     - 761,785 (sign-off)

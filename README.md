@@ -9,9 +9,9 @@ headers, and sends them on a UTOPIA Level 2 transmit port. It is one flat block,
 in IHP SG13G2 at a 120 MHz core clock, with eight SRAM macros. It is built with two VCCs
 (`VCC_COUNT = 2`, from the trial synthesis in runs/).
 
-<img src="runs/repaired_layout_112dcc7.png" width="480" alt="routed zenith_sar: the L outline with the DSP notch at the northeast, both cell FIFOs on the west edge, ring and pool SRAMs in two rows in the south arm">
+<img src="runs/clock_eco_layout_98b5e6f.png" width="480" alt="routed zenith_sar: the L outline with the DSP notch at the northeast, both cell FIFOs on the west edge, ring and pool SRAMs in two rows in the south arm">
 
-The picture is the final layout of the clean-clone `make signoff` run of 112dcc7 (release 1.2):
+The picture is the final layout of the clean-clone `make signoff` run of 98b5e6f (release 1.3):
 the notch for the DSP interface block at the northeast, the two cell FIFOs against the west edge
 with the UTOPIA pins between them, the four 512x64 SRAMs in two rows in the south arm with the
 datapath channel between them, and the context strip and CID map above.
@@ -20,71 +20,77 @@ datapath channel between them, and the context strip and CID map above.
 
 Release 1.0 is signed off at 4b28c0f: `make signoff` from a clean clone placed beside the lock
 gave **SIGNOFF PASS** and every own check passed. Release 1.1 (clock gating and shared tie cells)
-is declared at 05b1353: its clean-clone `make signoff` gave **SIGNOFF PASS**, and `check-clocks`
-missed the core skew (0.635 ns against 0.6 ns). There is one level, `zenith_sar`, so flat timing
-across a hierarchy does not apply.
+is declared at 05b1353 and release 1.2 (five RTL repairs, the outline at 53% again) at 112dcc7;
+both gave **SIGNOFF PASS** and missed the core skew in `check-clocks` (0.635 and 0.736 ns against
+0.6 ns). There is one level, `zenith_sar`, so flat timing across a hierarchy does not apply.
 
-Release 1.2 mends five faults of release 1.1's RTL, each with a bench test that fails without
-its mend (runs/repairs.rst), and sizes the outline from the netlist at 53% starting utilization
-again. A clean clone of 112dcc7 placed beside the lock ran `make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_JOBS=12` in 199 minutes and gave **SIGNOFF PASS** (29 checks passed, `lock` compared;
-frozen, rebuilt, levels, faults and record not applicable). Of the own checks, `check-clocks`
-missed the core skew, 0.736 ns against 0.6 ns, and every other passed. The core skew stands in
-signoff/pending (Status below), so release 1.2 is not fully signed off. The tests for three
-mutant survivors were added after 112dcc7 (765b023, 7c2963f), with no change to the RTL or the
-flow; `signoff run --only lock,design,bench,gatesim,coverage,mutants` of d16142c on the same
-build passed every bench run on the RTL and both netlists and caught 96.7% and 90% of the
-mutants. The 1.2 column gives those runs, runs/signoff.csv the figures of the 112dcc7 run, and
-runs/back_end.rst and runs/runs.rst the records (1.0's figures are in the history at 4b28c0f).
+Release 1.3 mends one more fault of the receive port's RTL, with a bench test that fails without
+the mend (runs/repairs.rst), and adds a clock ECO after the route (doc/plan.rst, *Clock gating*),
+which brings the core skew within its limit. A clean clone of 98b5e6f placed beside the lock ran
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` in 206 minutes. Every own check passed,
+`check-clocks` with a core skew of 0.576 ns and a core insertion delay of 2.673 ns. The command
+gave **SIGNOFF FAIL** on one item, the project's own goal on the cell area (761,785 um2 against
+760,000 um2, release 1.1's target); 28 checks passed (`lock` compared; frozen, rebuilt, levels,
+faults and record not applicable). The miss stands in signoff/pending (Status below), so release
+1.3 is not signed off. After a step that was tried in the ECO and taken out again, the same
+checkout, brought to 0e0c751 (equal RTL, constraints and flow, with the pending row and records
+added), ran `make signoff` again from the ECO stage on. It repeated the ECO and every figure of
+the run of 98b5e6f, every own check passed again, and the command printed SIGNOFF OPEN (28
+passed, open: goals). The 1.3 column gives the run of 98b5e6f, runs/signoff.csv the figures of the
+rerun, and runs/back_end.rst and runs/runs.rst the records (the figures of 1.0 and 1.1 are in the
+history at 4b28c0f and c4aa79a).
 
-| Target | 1.1, 05b1353 (clean clone, SIGNOFF PASS, check-clocks missed on the core skew) | 1.2, 112dcc7 (clean clone, SIGNOFF PASS, check-clocks missed on the core skew) | Source |
+| Target | 1.2, 112dcc7 (clean clone, SIGNOFF PASS, check-clocks missed on the core skew) | 1.3, 98b5e6f (clean clone, SIGNOFF FAIL on the cell area goal alone, every own check passed) | Source |
 |---|---|---|---|
-| Function of requirement 1, self-checking bench | all 12 runs pass on the RTL; the netlists pass from four start states each | all 12 runs pass on the RTL, with the tests of four repairs; the netlists pass from four start states each (also with the bench of d16142c) | sign-off `bench`, `gatesim` |
+| Function of requirement 1, self-checking bench | all 12 runs pass on the RTL, with the tests of four repairs; the netlists pass from four start states each (also with the bench of d16142c) | all 12 runs pass on the RTL, with the test of the receive mend; the netlists pass from four start states each | sign-off `bench`, `gatesim` |
 | Throughput, at most 64 core cycles per cell | rx 38, tx 53 | rx 38, tx 53 | figures of `test=workload` |
 | Parser's last word to playout write, at most 9 cycles | 8 cycles | 8 cycles | `make checks` |
 | Requirement 5 run (clock stops under traffic, under 50,000 cycles) | passes on the RTL and on the final netlist | passes on the RTL and on the final netlist | `test=clock_stop` in `bench` and `gatesim` |
-| Mutants (85% of 30, 70% of 20 in control) | 93.3% and 90%, survivors 2, 11, 93, 95 | 90% and 85% with the bench of 112dcc7 (survivors 2, 11, 15, 93, 95, 96); 96.7% and 90% with the bench of d16142c (survivors 2, 93, 95) | sign-off `mutants` |
-| Coverage, 90% of lines and branches | 99.5% lines, 98.7% branches | 99.5% lines, 98.6% branches | sign-off `coverage` |
+| Mutants (85% of 30, 70% of 20 in control) | 90% and 85% with the bench of 112dcc7 (survivors 2, 11, 15, 93, 95, 96); 96.7% and 90% with the bench of d16142c (survivors 2, 93, 95) | 96.7% and 90% (survivors 2, 93, 95) | sign-off `mutants` |
+| Coverage, 90% of lines and branches | 99.5% lines, 98.6% branches | 99.5% lines, 98.6% branches | sign-off `coverage` |
 | No control output unknown after reset (four-state) | passes | passes | `make checks` |
-| Starting utilization 53% | **51.04%** on the outline of the RTL freeze, missed | 53.07% of the L core, on an outline sized from the netlist | `check-final-floorplan` |
-| Outline of the RTL freeze as a ceiling, at most 3,396,790 um2 | 2,181.12 x 1,557.36 um, 3,396,789 um2 | 2,145.60 x 1,530.90 um, 3,284,699 um2 | sign-off `goals` |
-| Setup met in func and shift, slow corner with OCV | func +0.143 ns, shift +22.096 ns | func +0.267 ns, shift +22.584 ns | sign-off `slack` |
-| Hold met, fast corner too | +0.068 ns at the fast corner | +0.050 ns at the fast corner | sign-off `slack` |
-| Recovery and removal on every reset pin, both corners | met at both corners | recovery +5.144 ns (slow), removal +0.181 ns (fast) | sign-off `slack` |
-| Skew within 0.6 ns per domain, insertion at most 2.7 ns | **core 0.635 (missed) / 2.548 ns**, fabric 0.090 / 1.019, utopia_rx 0.133 / 0.837, utopia_tx 0.280 / 1.346, netref 0.003 / 0.316 | **core 0.736 (missed) / 2.659 ns**, fabric 0.209 / 1.005, utopia_rx 0.321 / 1.012, utopia_tx 0.346 / 1.413, netref 0.002 / 0.356 | `check-clocks`, slow corner, extracted |
-| Clock slew at register pins, 150 ps at the typical corner | met (worst 75.2 ps) | met (worst 79.0 ps) | sign-off `clocks` |
-| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers within 150 ps of their mean | budgets met; port registers within 45, 77, 126, 110 and 20 ps | budgets met; port registers within 22 (utopia_rx), 30 (utopia_tx), 103 (voice_rx), 110 (voice_tx) and 24 ps (AHB) | sign-off `sdc`, `slack`, `clocks`; `check-clocks` |
-| Slew, capacitance, fanout | no pin over its limit at any corner | no pin over its limit at any corner (worst slew 0.478 ns against 0.595 ns) | sign-off `electrical` |
-| Static IR drop within 3% | 0.101%, fed at the block's TopMetal1 pins as ideal sources, so an estimate of the block's own share | 0.103% VDD, 0.067% VSS, the same estimate | sign-off `ir` |
-| DC electromigration | worst 0.303 of the limit (VDD Metal1) | worst 0.142 of the limit (VSS Metal1) | `check-em` |
+| Starting utilization 53% | 53.07% of the L core, on an outline sized from the netlist | 53.06% of the L core, on the same outline | `check-final-floorplan` |
+| Outline of the RTL freeze as a ceiling, at most 3,396,790 um2 | 2,145.60 x 1,530.90 um, 3,284,699 um2 | 2,145.60 x 1,530.90 um, 3,284,699 um2 | sign-off `goals` |
+| Setup met in func and shift, slow corner with OCV | func +0.267 ns, shift +22.584 ns | func +0.059 ns, shift +22.539 ns | sign-off `slack` |
+| Hold met, fast corner too | +0.050 ns at the fast corner | +0.046 ns at the fast corner | sign-off `slack` |
+| Recovery and removal on every reset pin, both corners | recovery +5.144 ns (slow), removal +0.181 ns (fast) | recovery +5.158 ns (slow), removal +0.203 ns (fast) | sign-off `slack` |
+| Skew within 0.6 ns per domain, insertion at most 2.7 ns | **core 0.736 (missed) / 2.659 ns**, fabric 0.209 / 1.005, utopia_rx 0.321 / 1.012, utopia_tx 0.346 / 1.413, netref 0.002 / 0.356 | core 0.576 / 2.673 ns, fabric 0.201 / 0.993, utopia_rx 0.261 / 0.991, utopia_tx 0.313 / 1.375, netref 0.003 / 0.325 | `check-clocks`, slow corner, extracted |
+| Clock slew at register pins, 150 ps at the typical corner | met (worst 79.0 ps) | met (worst 82.6 ps) | sign-off `clocks` |
+| Port budgets (UTOPIA 11/10 ns, voice 3.0 ns, AHB 5.6 ns), port registers within 150 ps of their mean | budgets met; port registers within 22 (utopia_rx), 30 (utopia_tx), 103 (voice_rx), 110 (voice_tx) and 24 ps (AHB) | budgets met; port registers within 49 (utopia_rx), 39 (utopia_tx), 55 (voice_rx), 102 (voice_tx) and 19 ps (AHB) | sign-off `sdc`, `slack`, `clocks`; `check-clocks` |
+| Slew, capacitance, fanout | no pin over its limit at any corner (worst slew 0.478 ns against 0.595 ns) | no pin over its limit at any corner (worst slew 0.579 ns against 0.595 ns) | sign-off `electrical` |
+| Static IR drop within 3% | 0.103% VDD, 0.067% VSS, the same estimate | 0.096% VDD, 0.063% VSS, the same estimate | sign-off `ir` |
+| DC electromigration | worst 0.142 of the limit (VSS Metal1) | worst 0.162 of the limit (VDD Metal1) | `check-em` |
 | No TopMetal2 shape (TM2.bR) | none in the GDS | none in the GDS | `check-topmetal2` |
-| Scan chains shift on the final netlist | all 12 chains return their patterns | all 12 chains (6,940 flops) return their patterns | `check-scan` |
-| No clock gate's enable from an input port | passes, 399 gates | passes, 401 gates | `check-gate-enables` |
-| About 31,000 placed cells (corrected plan: about 46,000) | 35,231 placed (24,063 logic cells at synthesis, 6,856 flops, 399 clock gates, 1,343 tie cells) | 35,404 placed (24,208 logic cells at synthesis, 6,940 flops, 401 clock gates, 1,330 tie cells) | sign-off `size`, final database |
-| 1.1: power at most 36.0 mW (typical corner, workload) | 24.8 mW | 25.2 mW | sign-off `power`, `goals` |
-| 1.1: cell area at most 760,000 um2 | 748,540 um2 | 755,380 um2 | sign-off `goals` |
-| 1.1: placed cells at most 41,000 | 35,231 | 35,404 | sign-off `goals` |
-| DRC, LVS, antennas, routing | DRC clean, LVS clean, no antenna fault, no router violation | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Scan chains shift on the final netlist | all 12 chains (6,940 flops) return their patterns | all 12 chains (6,940 flops) return their patterns | `check-scan` |
+| No clock gate's enable from an input port | passes, 401 gates | passes, 401 gates | `check-gate-enables` |
+| About 31,000 placed cells (corrected plan: about 46,000) | 35,404 placed (24,208 logic cells at synthesis, 6,940 flops, 401 clock gates, 1,330 tie cells) | 35,893 placed (24,281 logic cells at synthesis, 6,940 flops, 401 clock gates, 1,340 tie cells) | sign-off `size`, final database |
+| 1.1: power at most 36.0 mW (typical corner, workload) | 25.2 mW | 25.9 mW | sign-off `power`, `goals` |
+| 1.1: cell area at most 760,000 um2 | 755,380 um2 | **761,785 um2 (missed)** | sign-off `goals` |
+| 1.1: placed cells at most 41,000 | 35,404 | 35,893 | sign-off `goals` |
+| DRC, LVS, antennas, routing | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | DRC clean (862 rules), LVS clean, no antenna fault, no router violation | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | Equivalence and RTL comparison | pass | pass | sign-off `equiv`, `rtl` |
-| Clock-domain crossings | every crossing with a listed scheme (13 of 13) | every crossing with a listed scheme (15 of 15, the transmit flush flag's chain with an entry of its own) | sign-off `crossings` |
+| Clock-domain crossings | every crossing with a listed scheme (15 of 15, the transmit flush flag's chain with an entry of its own) | every crossing with a listed scheme (15 of 15) | sign-off `crossings` |
 
 Pictures of the placed, clock-tree and routed stages of the 1.0 run (`make pictures`) are in
 runs/placed.png, runs/clock_tree.png and runs/routed.png, and the global router's congestion
 around the macro rows (`make congestion`) in runs/congestion.txt. Those of the release 1.1 run
-of 05b1353 are runs/gated_*_05b1353.png, and those of the release 1.2 run of 112dcc7
-runs/repaired_placed_112dcc7.png, runs/repaired_clock_tree_112dcc7.png,
-runs/repaired_routed_112dcc7.png and runs/repaired_layout_112dcc7.png.
+of 05b1353 are runs/gated_*_05b1353.png, those of the release 1.2 run of 112dcc7
+runs/repaired_*_112dcc7.png, and those of the release 1.3 run of 98b5e6f
+runs/clock_eco_placed_98b5e6f.png, runs/clock_eco_clock_tree_98b5e6f.png,
+runs/clock_eco_routed_98b5e6f.png (the route before the clock ECO) and
+runs/clock_eco_layout_98b5e6f.png.
 
 ## RTL freeze and outline
 
 The RTL was frozen at commit 138ea68 (doc/plan.rst, *RTL freeze*). One change followed, for a
 counterexample of the protocol models (3272073), release 1.1 added the clock gates (c1b7d1c,
-b6aa779), for the sign-off power of release 1.0, and release 1.2 mends five faults (2ed6d78,
-93c5984, e65cd47, 9667aa9, 0a5b89c). The outline is sized from the synthesized netlist at 53%
+b6aa779), for the sign-off power of release 1.0, release 1.2 mends five faults (2ed6d78,
+93c5984, e65cd47, 9667aa9, 0a5b89c) and release 1.3 one more (e53733b). The outline is sized from the synthesized netlist at 53%
 starting utilization, with the outline of the RTL freeze (2,181.12 x 1,557.36 um) as the
 ceiling, sign-off's goal on `die_area_um2`. Release 1.2's outline is the die polygon (0, 0),
 (2145.60, 0), (2145.60, 918.54), (1501.92, 918.54), (1501.92, 1530.90), (0, 1530.90) um, with a
-bounding box of 2,145.60 x 1,530.90 um (3,284,699 um2). Release 1.1 kept the freeze's outline.
+bounding box of 2,145.60 x 1,530.90 um (3,284,699 um2), and release 1.3 comes out on the same
+outline. Release 1.1 kept the freeze's outline.
 
 ## Release
 
@@ -103,23 +109,44 @@ The hand-off views of `make views` (GDS, LEF, Liberty at the slow and fast corne
 SPEF at both corners, func and shift SDC) come from that run. The chip integrator must take the
 new outline and pin positions of doc/integration.rst.
 
+Release 1.3 is declared at 0e0c751, whose RTL, constraints and flow are those of 98b5e6f: the
+receive mend of e53733b and the clock ECO of 98b5e6f. Its clean-clone `make signoff` met the core
+skew and every other own check, and the command passed every check but the project's cell area
+goal (761,785 um2 against 760,000 um2), which is listed in signoff/pending. Release 1.3 is
+therefore not signed off either, and release 1.0 stays the fully signed-off release. The
+hand-off views come from the rerun of the same checkout at 0e0c751 (runs/back_end.rst). No
+script or patch of an earlier ECO is left that this layout no longer needs: the hold ECO
+(flow/scripts/eco.tcl) and the clock ECO (flow/scripts/clock_eco.tcl) both run in `make`.
+
 ## Status
 
-Release 1.2, open:
+Release 1.3, closed since 1.2:
 
-- Core skew (`check-clocks`, 0.6 ns): 0.736 ns on the release run of 112dcc7 (core registers
-  1.923 to 2.659 ns), and it stands in signoff/pending. The best figure is 0.635 ns, from release
-  1.1's run of 05b1353 on the same tree structure. Four tree structures with the gates have missed
-  it: 0.662 ns with the gates hung one by one on the register tree (RTL c1b7d1c, flow 207887f),
-  1.155 ns with gate trees of their own for regions of 24 gates (clean clone of 25491e8), 1.126 ns
-  one by one with the early leaves padded (clean clone of 20f2245; 1.063 ns at c7d0b5c), and 0.635
-  ns with the gates on a tree of the builder's own, its buffer in front of the register tree taken
-  out and late gates hung again (05b1353). What is left is the read-data registers behind the SRAM
-  wrappers' byte gates beside the macros, which come late once extracted (on 112dcc7 the
-  transmit pool, ring bank 1 and context bytes, up to 2.659 ns against a mean of 2.211 ns). A clock ECO on the routed
-  database that moved 29 late gates at once made 0.711 ns and was not kept; one that reads the
-  arrival after each move is not written (runs/back_end.rst). The limit is the specification's and
-  stays. Release 1.2 changes the RTL and the outline, not the clock tree scripts.
+- Core skew (`check-clocks`, 0.6 ns): 0.576 ns on the release run of 98b5e6f (core registers
+  2.097 to 2.673 ns), with 24 ps to spare, and the core insertion delay 2.673 ns against 2.7 ns,
+  with 27 ps. The same layout without the clock ECO, the clean clone of e53733b, read 0.780 ns and
+  2.825 ns, so both limits rest on the ECO. Its first round, on the route stage's extraction, took
+  the core from 2.035 to 2.822 ns to 2.111 to 2.664 ns with 16 pad buffers and 14 moved gates
+  (most of them the transmit pool's next-octets gates, whose six registers spread over 0.2 ns);
+  the hold ECO and the final extraction then added 23 ps (runs/back_end.rst). Five tree structures
+  before it had missed the limit (0.635 to 1.155 ns).
+
+Release 1.3, open:
+
+- Cell area goal (sign-off `goals`, the project's own target of release 1.1, 760,000 um2):
+  761,785 um2, listed in signoff/pending. Release 1.2 had 755,380 um2. The ECO's 440 hold buffers
+  (`sg13g2_dlygate4sd3_1`) and the setup sizing added about 10,400 um2 to the routed layout. One
+  attempt was made, a down-sizing step ahead of the ECO's repairs; it saved 8,700 um2 before
+  routing but put delay cells and `sg13g2_buf_1` into the reset tree and fanout trees, and the
+  routed layout missed setup by 0.203 ns, so it was taken out (runs/back_end.rst).
+- Setup holds +0.059 ns at the slow corner, on the tx_packer's rotate path to its staging octets.
+- `make bench-vcc` on the RTL and bench of 5b384d7 passed 31 of 32 runs. The reset-length run at
+  `VCC_COUNT` 4 (seed 4) fails in `rx_reset_during_aborts`: channel 23 plays packets that the model
+  does not expect (first `voice_rx: channel 23 played cid 93 uui 14 li 3, but no packet was due`),
+  and the straddling packet of VCC 3 is not accepted by the model. It fails in the same way on the
+  RTL of c4aa79a, before the receive mend, and the test was added after the last full `make
+  bench-vcc` (112dcc7). Whether the test or the RTL is wrong at four VCCs is not found yet. The
+  released configuration has two VCCs, where the run passes.
 - The tree stage takes about 110 minutes, most of it hanging some 400 gates again one by one.
 - The extraction of short wrong-way Metal2 jogs can leave a net's extracted network open while its
   wire and LVS are whole (one shared tie net in the clean clone of c7d0b5c). The later runs had no
@@ -224,8 +251,8 @@ layout), `check-gate-enables` (no clock gate's enable traced back to an input po
 `check-scan` (a pattern shifted through every chain of the final netlist) and `check-em` (DC
 electromigration of the grid from the sign-off IR currents). It fails unless the command prints
 SIGNOFF PASS and every own check passes. The run of 4b28c0f took 101 minutes in all, about an
-hour of it for the flow on 8 threads, and that of 112dcc7 199 minutes, 111 of them in the tree
-stage. `make signoff SIGNOFF_FLAGS=--record` also writes the
+hour of it for the flow on 8 threads, that of 112dcc7 199 minutes, 111 of them in the tree
+stage, and that of 98b5e6f 206 minutes, 98 in the tree stage and 12 in the clock ECO. `make signoff SIGNOFF_FLAGS=--record` also writes the
 run's figures to runs/signoff.csv.
 
 The hand-off views, from `make views`, are in `build/views`:
@@ -239,9 +266,9 @@ The hand-off views, from `make views`, are in `build/views`:
 | Parasitics | `zenith_sar_slow.spef`, `zenith_sar_fast.spef` | extraction at 1.12 and 0.88 of the kit's nominal capacitance |
 | Constraints | `zenith_sar_func.sdc`, `zenith_sar_shift.sdc` | written from the final database with the tree built, each exception with its reason; each reads alone in OpenSTA |
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` and
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `clock-eco`, `eco`, `finish` and
 `views` run the flow stages, each again only when the content of its inputs or the values of
 its settings change; `make pictures` and `make congestion` draw the stage pictures and the
 global-route congestion excerpt; `make model` runs the protocol models and `make bench-vcc` the
-bench at `VCC_COUNT` 3 and 4 (both outside CI; the last `make bench-vcc`, at 112dcc7, passed all
-32 runs); `make bench` runs the bench alone.
+bench at `VCC_COUNT` 3 and 4 (both outside CI; the last `make bench-vcc`, on the RTL and bench
+of 5b384d7, passed 31 of 32 runs, see Status); `make bench` runs the bench alone.
