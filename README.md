@@ -104,7 +104,7 @@ Release 1.1 (clock gating and shared tie cells, the targets in signoff/zenith_sa
 is declared at 05b1353. Release 1.2 is declared at 112dcc7, the same configuration with the
 repaired RTL and the outline above. Its clean-clone `make signoff` gave SIGNOFF PASS and met the
 three targets of 1.1 (25.2 mW, 755,380 um2, 35,404 placed cells); every own check passed but
-`check-clocks` on the core skew (0.736 ns against 0.6 ns), which is listed in signoff/pending.
+`check-clocks` on the core skew (0.736 ns against 0.6 ns), which was listed in signoff/pending.
 The hand-off views of `make views` (GDS, LEF, Liberty at the slow and fast corners, netlist,
 SPEF at both corners, func and shift SDC) come from that run. The chip integrator must take the
 new outline and pin positions of doc/integration.rst.
@@ -128,8 +128,8 @@ Release 1.3, closed since 1.2:
   2.825 ns, so both limits rest on the ECO. Its first round, on the route stage's extraction, took
   the core from 2.035 to 2.822 ns to 2.111 to 2.664 ns with 16 pad buffers and 14 moved gates
   (most of them the transmit pool's next-octets gates, whose six registers spread over 0.2 ns);
-  the hold ECO and the final extraction then added 23 ps (runs/back_end.rst). Five tree structures
-  before it had missed the limit (0.635 to 1.155 ns).
+  the hold ECO and the final extraction then added 23 ps (runs/back_end.rst). Every tree structure
+  tried since the clock gates of 1.1 had missed the limit without it (0.635 to 1.155 ns).
 
 Release 1.3, open:
 
@@ -147,7 +147,7 @@ Release 1.3, open:
   RTL of c4aa79a, before the receive mend, and the test was added after the last full `make
   bench-vcc` (112dcc7). Whether the test or the RTL is wrong at four VCCs is not found yet. The
   released configuration has two VCCs, where the run passes.
-- The tree stage takes about 110 minutes, most of it hanging some 400 gates again one by one.
+- The tree stage takes about 100 minutes, most of it hanging some 400 gates again one by one.
 - The extraction of short wrong-way Metal2 jogs can leave a net's extracted network open while its
   wire and LVS are whole (one shared tie net in the clean clone of c7d0b5c). The later runs had no
   such net, but the cause is not mended.
