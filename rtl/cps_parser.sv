@@ -82,6 +82,8 @@ module cps_parser #(
   // flush and cell loss
   logic flush;
   logic flush_d1;
+  logic flush_d2;
+  logic flush_d3;
   logic risk_now;
   logic risk_d1;
   logic cell_risk;
@@ -290,6 +292,8 @@ module cps_parser #(
     if (!rst_n) begin
       flush <= 1'b1;
       flush_d1 <= 1'b1;
+      flush_d2 <= 1'b1;
+      flush_d3 <= 1'b1;
       risk_d1 <= 1'b0;
       cell_risk <= 1'b0;
       rx_fifo_cells <= 4'd0;
@@ -297,12 +301,19 @@ module cps_parser #(
     end else begin
       flush <= utopia_rx_flush;
       flush_d1 <= flush;
+      flush_d2 <= flush_d1;
+      flush_d3 <= flush_d2;
       rx_fifo_cells <= fifo_rd_cells;
       count_rx_cells_flushed <= flush_lost;
       // cell_risk keeps the samples from before the flush for its end, and a later flush is
-      // judged only from samples taken after that end
+      // judged only from samples taken after that end. A port reset can come within two cycles
+      // of the port's flag rising, so the synchronized flag is still taken in the first three
+      // flush cycles, the third for a first stage that misses the rise.
       if (flush) begin
         risk_d1 <= 1'b0;
+        if (!flush_d3) begin
+          cell_risk <= cell_risk || port_active_sync;
+        end
       end else begin
         risk_d1 <= risk_now;
         cell_risk <= risk_now || risk_d1;

@@ -184,7 +184,6 @@ module utopia_rx_port (
       cell_phy <= 2'd0;
       status_write <= 1'b0;
       commit_d1 <= 1'b0;
-      cell_active <= 1'b0;
     end else begin
       clav_in <= utopia_rx_clav;
       enable_d1 <= !utopia_rx_enb_n;
@@ -192,14 +191,22 @@ module utopia_rx_port (
       status_write <= word_valid && (word_index == 5'd26);
       commit_d1 <= fifo_wr_commit;
 
-      // A cell counts from the edge at which the PHY samples enb_n low, the one after the edge that
-      // drives it, because a stop before then moves no word. The flag is held two cycles past the
-      // commit, so the core sees either the flag or the cell.
-      cell_active <= (pending_next > cells_unsampled) || fifo_wr_commit || commit_d1;
-
       if (word_valid && (word_index == 5'd0)) begin
         cell_phy <= selected_phy;
       end
+    end
+  end
+
+  // cell in progress, for the core's flush count
+  // A cell counts from the edge at which the PHY samples enb_n low, the one after the edge that
+  // drives it, because a stop before then moves no word. The flag is held two cycles past the
+  // commit, so the core sees either the flag or the cell. The reset clears it at the next edge,
+  // not at once, so a cell taken just before a port reset stays visible to the core's synchronizer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cell_active <= 1'b0;
+    end else begin
+      cell_active <= (pending_next > cells_unsampled) || fifo_wr_commit || commit_d1;
     end
   end
 
