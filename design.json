@@ -102,7 +102,7 @@
       "+test=tx_packing,tx_move_to_held_phy,tx_header_hec",
       "+test=playout,vcc_config_ends_partial_packet",
       "+test=resets,port_reset_at_pin +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_lengths,rx_reset_counts_one_flush,rx_reset_during_aborts +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_lengths,rx_reset_counts_one_flush,rx_reset_during_aborts,rx_reset_after_enable +verilator+rand+reset+2 +verilator+seed+4",
       "+test=clock_stop,stop_in_selection_cycle,stop_in_enable_cycle",
       "+test=workload",
       "+test=registers",
