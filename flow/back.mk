@@ -21,6 +21,10 @@ export BACK_LEAF_WINDOW = 0.15
 export BACK_SINK_REACH = 150
 # A register more than this ahead of its clock's mean after the tree stage gets buffers of its own, in ns.
 export BACK_EARLY_REGISTER = 0.15
+# Leaves of a scan chain are ordered from late to early within windows of this many, which keeps the links
+# short. On the tree of 98b5e6f, windows of 8 left 1,173 hold buffers at the tree stage where 1,704 were
+# needed before, and the scan links grew from 225 mm to 401 mm.
+export BACK_SCAN_WINDOW = 8
 
 # timing repair, after the tree and on global routes
 export BACK_SETUP_MARGIN = 0.3
@@ -53,7 +57,7 @@ export BACK_VIEWS_DIR = $(BACK_VIEWS)
 
 BACK_CTS_SETTINGS = $(foreach name,BACK_TREE_BUFFERS BACK_TRUNK_BUFFER BACK_TRUNK_STEP BACK_MACRO_CLEARANCE BACK_CTS_BUFFERS \
   BACK_CTS_ROOT_BUFFER BACK_CTS_CLUSTER_SIZE BACK_CTS_CLUSTER_DIAMETER BACK_CTS_BUFFER_DISTANCE BACK_HANG_REACH \
-  BACK_HANG_TOLERANCE BACK_PORT_REACH BACK_LEAF_WINDOW BACK_SINK_REACH BACK_EARLY_REGISTER BACK_SETUP_MARGIN BACK_HOLD_MARGIN BACK_REPAIR_PASSES,$(name)=$($(name)))
+  BACK_HANG_TOLERANCE BACK_PORT_REACH BACK_LEAF_WINDOW BACK_SINK_REACH BACK_EARLY_REGISTER BACK_SCAN_WINDOW BACK_SETUP_MARGIN BACK_HOLD_MARGIN BACK_REPAIR_PASSES,$(name)=$($(name)))
 BACK_ROUTE_SETTINGS = $(foreach name,BACK_SETUP_MARGIN BACK_HOLD_MARGIN BACK_REPAIR_PASSES BACK_SLEW_MARGIN BACK_CAP_MARGIN BACK_ADJUST_METAL2 \
   BACK_ADJUST_METAL3 BACK_ADJUST_UPPER BACK_DIODE,$(name)=$($(name)))
 

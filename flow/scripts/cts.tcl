@@ -758,6 +758,121 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
+# scan chains by leaf
+# The chains were stitched in bands at placement, before the tree, so four links in five joined flops of two
+# leaves, and a link whose capture leaf is later than its launch leaf needs a hold buffer in shift: 947 of the
+# 1,694 hold buffers of the 98b5e6f layout sat on scan inputs. Each chain now takes the flops of one leaf in
+# a row, and each window of leaves, in the order in which the chain first reached them, from the latest to
+# the earliest. Runs of flops joined through their data inputs stay whole, and the last run stays on the
+# scan_out port.
+proc scan_successor {net} {
+  lassign [loads_through_buffers $net] loads buffers
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return [list [$iterm getInst] $buffers]
+    }
+  }
+  return [list "" $buffers]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set walked 0
+set links_before 0
+set links_after 0
+set length_before 0.0
+set length_after 0.0
+set chain_buffers {}
+for {set chain 0} {$chain < 12} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    lassign [scan_successor $net] next buffers
+    lappend chain_buffers {*}$buffers
+    if {$next eq ""} {
+      break
+    }
+    lappend flops $next
+    set net [[$next findITerm Q] getNet]
+  }
+  incr walked [llength $flops]
+
+  set units {}
+  set unit {}
+  foreach inst $flops {
+    if {[llength $unit] > 0 && [[$inst findITerm D] getNet] ne [[[lindex $unit end] findITerm Q] getNet]} {
+      lappend units $unit
+      set unit {}
+    }
+    lappend unit $inst
+  }
+  set last $unit
+
+  set groups [dict create]
+  foreach unit $units {
+    dict lappend groups [[[lindex $unit 0] findITerm CLK] getNet] $unit
+  }
+  set leaves {}
+  dict for {leaf members} $groups {
+    lappend leaves [list $leaf [late_arrival [[lindex $members 0 0] findITerm CLK]]]
+  }
+  set ordered {}
+  for {set start 0} {$start < [llength $leaves]} {incr start $::env(BACK_SCAN_WINDOW)} {
+    set window [lrange $leaves $start [expr {$start + $::env(BACK_SCAN_WINDOW) - 1}]]
+    foreach entry [lsort -real -decreasing -index 1 $window] {
+      foreach unit [dict get $groups [lindex $entry 0]] {
+        lappend ordered {*}$unit
+      }
+    }
+  }
+  lappend ordered {*}$last
+
+  set previous ""
+  foreach inst $ordered {
+    if {$previous ne ""} {
+      set scan_input [$inst findITerm SCD]
+      set source [[$previous findITerm Q] getNet]
+      if {[$scan_input getNet] ne $source} {
+        $scan_input disconnect
+        $scan_input connect $source
+      }
+    }
+    set previous $inst
+  }
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    foreach list [list $flops $ordered] name {length_before length_after} {
+      lassign [[lindex $list $index] getLocation] x1 y1
+      lassign [[lindex $list $index-1] getLocation] x0 y0
+      set $name [expr {[set $name] + (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    }
+    if {[[[lindex $flops $index] findITerm CLK] getNet] eq [[[lindex $flops $index-1] findITerm CLK] getNet]} {
+      incr links_before
+    }
+    if {[[[lindex $ordered $index] findITerm CLK] getNet] eq [[[lindex $ordered $index-1] findITerm CLK] getNet]} {
+      incr links_after
+    }
+  }
+}
+if {$walked != $scan_flops} {
+  utl::error FLW 92 "scan chains reach $walked of $scan_flops scan flops"
+}
+
+# Buffers that fed only a scan input before the links moved go.
+set removed 0
+foreach inst [lreverse $chain_buffers] {
+  set output [[$inst getFirstOutput] getNet]
+  if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "scan chains: $walked flops, links within a leaf $links_before before and $links_after after, $removed buffers taken out, link length [format %.0f $length_before] um before and [format %.0f $length_after] um after"
+
 # timing repair
 # Slew, capacitance and fanout come first, for the nets that the trees moved. Setup and hold are then
 # repaired at both corners together, with a hold margin for the difference between the placement
