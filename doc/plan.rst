@@ -267,6 +267,8 @@ domains, so no lockup latch is needed.
 
 Scan flops are inserted and stitched in the flow. The RTL declares ``scan_in`` and
 ``scan_out`` and ties ``scan_out`` low. No chain ends on the first stage of a synchronizer.
+Once the clock tree is built, each chain is put in order by clock leaf, the flops of one leaf
+in a row, so that few shift paths join two leaves and need hold buffers.
 
 Resets and clock stop
 =====================
@@ -315,10 +317,13 @@ core's copies of the domain's pointers are at 0.
 * While utopia_rx is held, the rx FIFO is flushed. The cells it held, the cell being
   received and the cell being parsed are lost. A cell was lost if, in the last cycles before
   the flush, the FIFO held a committed cell, the parser was busy with a cell, or a cell was in
-  progress at the port (a flag that the core samples through a synchronizer). A cell is in
+  progress at the port. A cell is in
   progress from the edge that ends the cycle in which ``utopia_rx_enb_n`` is driven low for it,
   where the PHY samples the enable, until two cycles after its commit. A stop in the selection
-  cycle or in the cycle after it moves no word and loses nothing. Only
+  cycle or in the cycle after it moves no word and loses nothing. The port's flag for a cell in
+  progress is cleared at the first utopia_rx edge in reset, not at the reset itself, and the core
+  samples it through a synchronizer, before the flush and in its first three cycles, so a port
+  reset just after the PHY has sampled the enable still counts the cell as lost. Only
   when a cell was lost, at the end of the flush, ``rx_cells_flushed`` counts one event, an abort
   event is sent for every VCC with a partial packet, and every VCC is put out of step, so that
   it starts at the OSF of its next cell without counting an error. A flush is judged only from
@@ -903,7 +908,9 @@ qualified by a synchronized signal.
        data and read data are held while they are sampled, and the receiving side loads them
        only when the synchronized request or acknowledge allows it.
    * - Cell in progress (receive)
-     - Level from utopia_rx through ``sync_cell`` into core, for the flush rule.
+     - Level from utopia_rx through ``sync_cell`` into core, for the flush rule. The domain
+       reset clears it at the next utopia_rx edge, so it outlasts the reset pin by up to one
+       cycle.
    * - Clock toggles
      - Toggle flops of utopia_rx, utopia_tx and netref through ``sync_cell`` into core.
    * - Core reset seen in fabric
@@ -1053,6 +1060,10 @@ without a register of its own. The rules are those of *Receive*, *Transmit* and 
 
 The fourth change, for release 1.3, counts a receive cell as in progress from the edge at which
 the PHY samples its enable, one edge later than before (*Clock stop*).
+
+The fifth change, for release 1.4, keeps that flag up to the first utopia_rx edge in reset and
+lets the core take it in the first cycles of a flush, so that a port reset just after the PHY
+has sampled the enable counts its flush (*Clock stop*).
 
 Released configuration
 ----------------------
