@@ -21,9 +21,11 @@ export BACK_LEAF_WINDOW = 0.15
 export BACK_SINK_REACH = 150
 # A register more than this ahead of its clock's mean after the tree stage gets buffers of its own, in ns.
 export BACK_EARLY_REGISTER = 0.15
+
+# scan order after the tree
 # Leaves of a scan chain are ordered from late to early within windows of this many, which keeps the links
-# short. On the tree of 98b5e6f, windows of 8 left 1,173 hold buffers at the tree stage where 1,704 were
-# needed before, and the scan links grew from 225 mm to 401 mm.
+# short. On the tree of 98b5e6f, windows of 8 left 1,173 hold buffers where 1,704 were needed before, and
+# the scan links grew from 225 mm to 401 mm.
 export BACK_SCAN_WINDOW = 8
 
 # timing repair, after the tree and on global routes
@@ -57,7 +59,7 @@ export BACK_VIEWS_DIR = $(BACK_VIEWS)
 
 BACK_CTS_SETTINGS = $(foreach name,BACK_TREE_BUFFERS BACK_TRUNK_BUFFER BACK_TRUNK_STEP BACK_MACRO_CLEARANCE BACK_CTS_BUFFERS \
   BACK_CTS_ROOT_BUFFER BACK_CTS_CLUSTER_SIZE BACK_CTS_CLUSTER_DIAMETER BACK_CTS_BUFFER_DISTANCE BACK_HANG_REACH \
-  BACK_HANG_TOLERANCE BACK_PORT_REACH BACK_LEAF_WINDOW BACK_SINK_REACH BACK_EARLY_REGISTER BACK_SCAN_WINDOW BACK_SETUP_MARGIN BACK_HOLD_MARGIN BACK_REPAIR_PASSES,$(name)=$($(name)))
+  BACK_HANG_TOLERANCE BACK_PORT_REACH BACK_LEAF_WINDOW BACK_SINK_REACH BACK_EARLY_REGISTER BACK_SETUP_MARGIN BACK_HOLD_MARGIN BACK_REPAIR_PASSES,$(name)=$($(name)))
 BACK_ROUTE_SETTINGS = $(foreach name,BACK_SETUP_MARGIN BACK_HOLD_MARGIN BACK_REPAIR_PASSES BACK_SLEW_MARGIN BACK_CAP_MARGIN BACK_ADJUST_METAL2 \
   BACK_ADJUST_METAL3 BACK_ADJUST_UPPER BACK_DIODE,$(name)=$($(name)))
 
@@ -71,7 +73,9 @@ endef
 
 BACK_CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/cts.tcl \
   $(BACK_DIR)/scripts/clock_procs.tcl $(BACK_DIR)/scripts/clock_trim.tcl
-BACK_GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/global_route.tcl
+BACK_SCAN_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/scan_order.tcl \
+  $(BACK_DIR)/scripts/clock_procs.tcl
+BACK_GRT_INPUTS = $(FLOW_RESULTS)/4_3_scan.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/global_route.tcl
 BACK_ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/route.tcl
 BACK_EXTRACT_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/extract.tcl
 BACK_CLOCK_ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_2_route_slow.spef $(FLOW_RESULTS)/5_2_route_fast.spef \
@@ -84,9 +88,10 @@ BACK_FINISH_INPUTS = $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAGE) $(BACK_DIR)/scrip
 BACK_VIEW_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef \
   $(FLOW_STAGE) $(BACK_DIR)/scripts/views.tcl $(BACK_DIR)/scripts/sdc_views.tcl
 
-.PHONY: cts grt route clock-eco eco finish views check-clocks check-gate-enables check-topmetal2 clean-back
+.PHONY: cts scan-order grt route clock-eco eco finish views check-clocks check-gate-enables check-topmetal2 clean-back
 
 cts: $(FLOW_RESULTS)/4_cts.odb
+scan-order: $(FLOW_RESULTS)/4_3_scan.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 clock-eco: $(FLOW_RESULTS)/5_2_clock.odb
@@ -99,6 +104,8 @@ views: $(BACK_VIEWS)/zenith_sar_slow.lib $(BACK_VIEWS)/zenith_sar_fast.lib $(BAC
 
 $(FLOW_STAMPS)/cts.sha: $(BACK_CTS_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_CTS_INPUTS),$(BACK_CTS_SETTINGS))
+$(FLOW_STAMPS)/scan.sha: $(BACK_SCAN_INPUTS) flow-stamp-force
+	$(call back_stamp,$(BACK_SCAN_INPUTS),BACK_SCAN_WINDOW=$(BACK_SCAN_WINDOW) BACK_HOLD_MARGIN=$(BACK_HOLD_MARGIN))
 $(FLOW_STAMPS)/grt.sha: $(BACK_GRT_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_GRT_INPUTS),$(BACK_ROUTE_SETTINGS))
 $(FLOW_STAMPS)/route.sha: $(BACK_ROUTE_INPUTS) flow-stamp-force
@@ -118,6 +125,10 @@ $(FLOW_STAMPS)/views.sha: $(BACK_VIEW_INPUTS) flow-stamp-force
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(call RUN_STAGE,cts,4_cts)
 	$(call RUN_STAGE,clock_trim,4_2_clock_trim)
+
+# scan chains in order of the clock leaves, with hold repaired again
+$(FLOW_RESULTS)/4_3_scan.odb: $(FLOW_STAMPS)/scan.sha
+	$(call RUN_STAGE,scan_order,4_3_scan)
 
 # global route with repair and antennas
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
@@ -200,7 +211,7 @@ check-topmetal2: $(FLOW_RESULTS)/6_final.gds
 	$(BACK_PYTHON) $(BACK_DIR)/scripts/check_topmetal2.py $<
 
 clean-back:
-	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_STAMPS)/cts.sha \
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_STAMPS)/cts.sha $(FLOW_STAMPS)/scan.sha \
 	  $(FLOW_STAMPS)/grt.sha $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/extract.sha $(FLOW_STAMPS)/clock_eco.sha $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/finish.sha $(FLOW_STAMPS)/views.sha
 	rm -rf $(BACK_VIEWS)
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] stage.tcl]
 set ::clock_tree_built 1
-open_stage $results/4_cts.odb
+open_stage $results/4_3_scan.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
 # routing resources
