@@ -216,3 +216,50 @@ errors, among them:
 With the mend it passes, with no flush counted and as many drops as the model counts (the
 packets of CID 250, which has no lane).
 
+
+Release 1.4 work
+================
+
+One fault of release 1.3's RTL was mended after it (90e7504), with a bench test that fails on the
+RTL of b94efa9 and passes on the mended RTL. The function checks of the sign-off command on the
+working tree at 5fb4ef0 (``signoff run --only lock,design,bench,coverage,mutants -j 4``, RTL of
+90e7504) passed: every run of the bench, 96.7% of the 30 mutants and 90% of the 20 in control
+(survivors 2, 93 and 95, as before), 99.5% of lines and 98.6% of branches.
+
+Receive port reset just after the PHY samples the enable
+--------------------------------------------------------
+
+Since release 1.3, ``cell_active`` rises at the edge at which the PHY samples
+``utopia_rx_enb_n``. A port reset cleared it at once, asynchronously, and set the core's flush
+flag at once. The parser judges a loss from ``port_active_sync``, two core flops behind the flag,
+and stops sampling as soon as its registered flush is up, so a flag that had been up for less
+than about two core cycles was never seen. The flush was not counted, the VCC stayed in step with
+its partial packet, and the following cell counted a sequence error. Release 1.2's flag rose one
+utopia_rx cycle earlier, which covered that time.
+
+The port now clears ``cell_active`` with its domain reset at the next utopia_rx edge instead of
+at once, so the flag outlasts the reset pin by up to one cycle, and the parser still takes
+``port_active_sync`` into ``cell_risk`` in the first three cycles of a flush. Two cycles cover
+every case of a zero-delay simulation; the third is for a first synchronizer stage that samples
+the rise while it is settling, which no simulation here can show. The rules of the plan are
+unchanged (*Clock stop*): a reset or a stop in the selection cycle or the cycle after it still
+loses nothing, since the flag is 0 there and is cleared, not set, by the reset edge.
+
+Test ``rx_reset_after_enable`` (run ``reset_lengths``) sends a cell of VCC 0 with a packet of LI
+10 and one of LI 40 that straddles into the next cell, offers the next cell with the FIFO empty
+and the parser idle, and lowers ``rst_utopia_rx_n`` for 3 utopia_rx cycles 0.5 to 18.5 ns (19
+points, 1 ns apart) after the edge that ends the enable cycle. The VCC's following cell skips the
+lost cell's SN. Each point must count one flush and no clock stop, abort the straddling packet,
+count no sequence error or bad cell, and agree with the reference model's cells, accepted and
+dropped packets; every packet sent after a reset must be played. On b94efa9's RTL the test alone
+failed at 12 of the 19 points (0.5 to 10.5 and 12.5 ns) with seeds 1 to 5, and at 11 in the full
+run, whose core-to-utopia_rx phase differs:
+
+.. code-block:: text
+
+   ERROR 29114.2 ns: rx_reset_after_enable: reset 0.5 ns after the enable was sampled: rx_cells_flushed grew by 0 and utopia_rx_stops by 0, expected 1 and 0
+   ERROR 29114.2 ns: rx_reset_after_enable: reset 0.5 ns after the enable was sampled: the next cell counted 1 sequence errors and 0 bad cells, expected none
+
+On 90e7504 it passes at every point, alone and in the full run (about 10 s for the run), with 40
+cells, no bad cell and no sequence error. The ``clock_stop`` run, with ``stop_in_selection_cycle``
+and ``stop_in_enable_cycle``, and the ``resets`` run passed on the mended RTL as well.
