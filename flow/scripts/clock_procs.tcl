@@ -191,6 +191,8 @@ proc pad_in_rounds {entries label limit} {
 # The pin joins the tree net that passes nearby with room for one more load, and whose nearest load
 # arrives closest to the wanted time. With early set, nets that arrive later than the wanted time count only
 # when no other net does, and then the earliest of them is taken. The reach doubles until a net is found.
+# A clock port's own net is never taken: on the tree of 90e7504, four gates hung on clk_core ahead of the
+# trunk loaded the pin's net with their wires and made every core register about 0.8 ns late.
 proc hang_on_tree {iterm root wanted {early 0}} {
   lassign [$iterm getAvgXY] found x y
   set own [[$iterm getInst] getFirstOutput]
@@ -207,7 +209,7 @@ proc hang_on_tree {iterm root wanted {early 0}} {
         }
       }
       if {[llength $loads] == 0 || [llength $loads] >= $::env(BACK_CTS_CLUSTER_SIZE)
-          || ($own ne "NULL" && $net eq [$own getNet])} {
+          || ($own ne "NULL" && $net eq [$own getNet]) || [llength [$net getBTerms]] > 0} {
         continue
       }
       set nearest ""
