@@ -96,17 +96,15 @@ for {set chain 0} {$chain < 12} {incr chain} {
   }
   lappend ordered {*}$last
 
-  set previous ""
+  # The window's sort can put another leaf first, and its first flop then takes the scan_in net.
+  set source [[[lindex $flops 0] findITerm SCD] getNet]
   foreach inst $ordered {
-    if {$previous ne ""} {
-      set scan_input [$inst findITerm SCD]
-      set source [[$previous findITerm Q] getNet]
-      if {[$scan_input getNet] ne $source} {
-        $scan_input disconnect
-        $scan_input connect $source
-      }
+    set scan_input [$inst findITerm SCD]
+    if {[$scan_input getNet] ne $source} {
+      $scan_input disconnect
+      $scan_input connect $source
     }
-    set previous $inst
+    set source [[$inst findITerm Q] getNet]
   }
 
   for {set index 1} {$index < [llength $flops]} {incr index} {
@@ -140,6 +138,19 @@ foreach inst [lreverse $chain_buffers] {
   }
 }
 puts "scan chains: $removed buffers of the old links taken out"
+
+# every chain again, from its scan_in
+set walked 0
+for {set chain 0} {$chain < 12} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {[set next [lindex [scan_successor $net] 0]] ne "" && $walked <= $scan_flops} {
+    incr walked
+    set net [[$next findITerm Q] getNet]
+  }
+}
+if {$walked != $scan_flops} {
+  utl::error FLW 93 "after the new order the scan chains reach $walked of $scan_flops scan flops"
+}
 
 # hold, as at the end of the tree stage, in the flow's reading with scan_en free
 refresh_timing
