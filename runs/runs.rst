@@ -390,3 +390,23 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - 0 (sign-off drc)
      - 35,893 placed
      - 761,785 (sign-off)
+   * - make signoff, clean clone beside the lock, the receive mend of 90e7504 with the scan order in the tree stage (:doc:`back_end`)
+     - 0fec22f
+     - tree stage, stopped by EST-0104 after the scan order
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not counted
+     - not measured
+   * - The clean clone of 90e7504, its tree stage kept and its checkout brought to 898c2b6, make signoff from the scan order stage on (:doc:`back_end`)
+     - 898c2b6
+     - GDS, SIGNOFF FAIL (structure: 9 scan_in unread; electrical: one SRAM pin's slew); ``check-clocks`` (core insertion 3.557 ns, skew 0.628 ns, voice_tx window 186 ps), ``check-scan`` and ``check-final-floorplan`` failed
+     - +0.165 / 0.0 (sign-off)
+     - +22.450 (sign-off)
+     - +0.044 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 35,500 placed
+     - 757,214 (sign-off)
