@@ -40,6 +40,30 @@ passed, open: goals). The 1.3 column gives the run of 98b5e6f, runs/signoff.csv 
 rerun, and runs/back_end.rst and runs/runs.rst the records (the figures of 1.0 and 1.1 are in the
 history at 4b28c0f and c4aa79a).
 
+After release 1.3, one more fault of the receive port's RTL was mended (90e7504), with a bench
+test that fails without the mend (runs/repairs.rst), and the flow gained a stage that orders the
+scan chains by clock leaf after the tree, for fewer shift hold buffers (doc/plan.rst, *Clocks and modes*).
+A clean clone of 90e7504 beside the lock ran the flow through the tree stage, and its checkout,
+brought to 898c2b6, ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` from the scan order
+on. That layout met the cell area goal (757,214 um2) and setup and hold, but the command gave
+**SIGNOFF FAIL** on the scan inputs and one SRAM pin's slew, and `check-clocks`, `check-scan` and
+`check-final-floorplan` failed. The scan order had cut nine chains off their scan_in ports, and
+the tree stage had hung clock gates on the clock pin's own net, which made the core tree 0.8 ns
+late. Both are mended in the flow (e268000, 620522d) and listed in signoff/pending, but no layout
+has been routed with the mends, so the current commit has no layout of its own (Status below).
+runs/signoff.csv holds the figures of 898c2b6.
+
+| Figure | 1.3, 98b5e6f | 898c2b6 (receive mend, scan order; not a release) |
+|---|---|---|
+| Sign-off command | SIGNOFF FAIL on the cell area goal alone | SIGNOFF FAIL: `structure` (9 scan_in unread), `electrical` (`A_REN` of ring bank 1, 0.617 ns against 0.595 ns) |
+| Cell area, goal at most 760,000 um2 | **761,785 um2 (missed)** | 757,214 um2 |
+| Hold buffers inserted by the ECO | 440 | 197 |
+| Setup, func and shift; hold at the fast corner | +0.059, +22.539, +0.046 ns | +0.165, +22.450, +0.044 ns |
+| Core skew and insertion (`check-clocks`) | 0.576 / 2.673 ns | **0.628 / 3.557 ns (missed)** |
+| voice_tx port registers, within 150 ps | 102 ps | **186 ps (missed)** |
+| Scan chains (`check-scan`) | 12 of 12 | **9 of 12 cut off their scan_in** |
+| Placed cells, power at the typical corner | 35,893, 25.9 mW | 35,500, 28.8 mW |
+
 | Target | 1.2, 112dcc7 (clean clone, SIGNOFF PASS, check-clocks missed on the core skew) | 1.3, 98b5e6f (clean clone, SIGNOFF FAIL on the cell area goal alone, every own check passed) | Source |
 |---|---|---|---|
 | Function of requirement 1, self-checking bench | all 12 runs pass on the RTL, with the tests of four repairs; the netlists pass from four start states each (also with the bench of d16142c) | all 12 runs pass on the RTL, with the test of the receive mend; the netlists pass from four start states each | sign-off `bench`, `gatesim` |
@@ -85,7 +109,8 @@ runs/clock_eco_layout_98b5e6f.png.
 The RTL was frozen at commit 138ea68 (doc/plan.rst, *RTL freeze*). One change followed, for a
 counterexample of the protocol models (3272073), release 1.1 added the clock gates (c1b7d1c,
 b6aa779), for the sign-off power of release 1.0, release 1.2 mends five faults (2ed6d78,
-93c5984, e65cd47, 9667aa9, 0a5b89c) and release 1.3 one more (e53733b). The outline is sized from the synthesized netlist at 53%
+93c5984, e65cd47, 9667aa9, 0a5b89c), release 1.3 one more (e53733b) and one followed release
+1.3 (90e7504). The outline is sized from the synthesized netlist at 53%
 starting utilization, with the outline of the RTL freeze (2,181.12 x 1,557.36 um) as the
 ceiling, sign-off's goal on `die_area_um2`. Release 1.2's outline is the die polygon (0, 0),
 (2145.60, 0), (2145.60, 918.54), (1501.92, 918.54), (1501.92, 1530.90), (0, 1530.90) um, with a
@@ -118,7 +143,37 @@ hand-off views come from the rerun of the same checkout at 0e0c751 (runs/back_en
 script or patch of an earlier ECO is left that this layout no longer needs: the hold ECO
 (flow/scripts/eco.tcl) and the clock ECO (flow/scripts/clock_eco.tcl) both run in `make`.
 
+No release follows 1.3 yet. The receive mend of 90e7504 and the flow changes after it have no
+layout that passes the sign-off command, so they are not released, and the hand-off views of
+release 1.3 stay those of 0e0c751.
+
 ## Status
+
+Since release 1.3, closed:
+
+- A utopia_rx port reset just after the PHY has sampled the enable now counts its flush, aborts
+  the partial packet and puts every VCC out of step (90e7504). Test `rx_reset_after_enable` (run
+  `reset_lengths`) failed at 12 of its 19 reset times on the RTL of b94efa9 and passes on
+  90e7504; the function checks of the command (bench, coverage, mutants) passed on the working
+  tree at 5fb4ef0.
+
+Since release 1.3, open:
+
+- No layout of the current commit exists. Its flow differs from the run of 898c2b6 in two
+  mends that have not been routed: the scan order keeps every chain on its scan_in (e268000), and
+  no gate is hung on a clock port's own net (620522d). Every row of signoff/pending comes from
+  the run of 898c2b6: the unread scan inputs, the slew of one SRAM pin (not diagnosed), the core
+  insertion delay (3.557 ns), the core skew (0.628 ns), the voice_tx port window (186 ps) and
+  the two scan checks. A clean clone of 620522d had reached the tree stage when this session
+  ended its work, and was stopped there.
+- The cell area goal was met only by the run of 898c2b6 (757,214 um2), whose tree carried
+  about 150 more padding buffers than release 1.3's and whose chains were cut, so the area of a
+  layout that passes the other checks is not known. The scan order cut the ECO's hold buffers
+  from 440 to 197 there, and the trials on release 1.3's tree stage database are in
+  runs/back_end.rst.
+- The parser takes the port's synchronized flag in the first three cycles of a flush. The third
+  cycle is for a first synchronizer stage that misses the rise, which no zero-delay simulation
+  shows, so no test covers it.
 
 Release 1.3, closed since 1.2:
 
@@ -134,7 +189,7 @@ Release 1.3, closed since 1.2:
 Release 1.3, open:
 
 - Cell area goal (sign-off `goals`, the project's own target of release 1.1, 760,000 um2):
-  761,785 um2, listed in signoff/pending. Release 1.2 had 755,380 um2. The ECO's 440 hold buffers
+  761,785 um2, listed in signoff/pending until the run of 898c2b6. Release 1.2 had 755,380 um2. The ECO's 440 hold buffers
   (`sg13g2_dlygate4sd3_1`) and the setup sizing added about 10,400 um2 to the routed layout. One
   attempt was made, a down-sizing step ahead of the ECO's repairs; it saved 8,700 um2 before
   routing but put delay cells and `sg13g2_buf_1` into the reset tree and fanout trees, and the
@@ -266,7 +321,7 @@ The hand-off views, from `make views`, are in `build/views`:
 | Parasitics | `zenith_sar_slow.spef`, `zenith_sar_fast.spef` | extraction at 1.12 and 0.88 of the kit's nominal capacitance |
 | Constraints | `zenith_sar_func.sdc`, `zenith_sar_shift.sdc` | written from the final database with the tree built, each exception with its reason; each reads alone in OpenSTA |
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `clock-eco`, `eco`, `finish` and
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `scan-order`, `grt`, `route`, `clock-eco`, `eco`, `finish` and
 `views` run the flow stages, each again only when the content of its inputs or the values of
 its settings change; `make pictures` and `make congestion` draw the stage pictures and the
 global-route congestion excerpt; `make model` runs the protocol models and `make bench-vcc` the
