@@ -1061,7 +1061,7 @@ without a register of its own. The rules are those of *Receive*, *Transmit* and 
 The fourth change, for release 1.3, counts a receive cell as in progress from the edge at which
 the PHY samples its enable, one edge later than before (*Clock stop*).
 
-The fifth change, for release 1.4, keeps that flag up to the first utopia_rx edge in reset and
+The fifth change, after release 1.3, keeps that flag up to the first utopia_rx edge in reset and
 lets the core take it in the first cycles of a flush, so that a port reset just after the PHY
 has sampled the enable counts its flush (*Clock stop*).
 

@@ -217,8 +217,8 @@ With the mend it passes, with no flush counted and as many drops as the model co
 packets of CID 250, which has no lane).
 
 
-Release 1.4 work
-================
+After release 1.3
+=================
 
 One fault of release 1.3's RTL was mended after it (90e7504), with a bench test that fails on the
 RTL of b94efa9 and passes on the mended RTL. The function checks of the sign-off command on the

@@ -164,8 +164,7 @@ Since release 1.3, open:
   no gate is hung on a clock port's own net (620522d). Every row of signoff/pending comes from
   the run of 898c2b6: the unread scan inputs, the slew of one SRAM pin (not diagnosed), the core
   insertion delay (3.557 ns), the core skew (0.628 ns), the voice_tx port window (186 ps) and
-  the two scan checks. A clean clone of 620522d had reached the tree stage when this session
-  ended its work, and was stopped there.
+  the two scan checks.
 - The cell area goal was met only by the run of 898c2b6 (757,214 um2), whose tree carried
   about 150 more padding buffers than release 1.3's and whose chains were cut, so the area of a
   layout that passes the other checks is not known. The scan order cut the ECO's hold buffers
