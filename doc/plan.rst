@@ -1212,7 +1212,8 @@ like the clocks.
 
 A gated branch or a port subtree is hung where its registers meet the mean arrival of the other
 registers of its clock, and that mean is measured again after each buffer is added, because a
-branch hung on an upper net loads that net and delays everything below it. After timing repair,
+branch hung on an upper net loads that net and delays everything below it. No branch is hung on
+the net of a clock pin itself, which would load the trunk's input with the branch's wire. After timing repair,
 the tree is measured once more in a session of its own on the saved database. A gated branch
 or port register that arrives more than 50 ps early there gets buffers in front of it. The
 tree stage's own timer cannot be trusted for this, because it read a slew of 0 at a buffer
