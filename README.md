@@ -31,13 +31,13 @@ which brings the core skew within its limit. A clean clone of 98b5e6f placed bes
 `check-clocks` with a core skew of 0.576 ns and a core insertion delay of 2.673 ns. The command
 gave **SIGNOFF FAIL** on one item, the project's own goal on the cell area (761,785 um2 against
 760,000 um2, release 1.1's target); 28 checks passed (`lock` compared; frozen, rebuilt, levels,
-faults and record not applicable). The miss stands in signoff/pending (Status below), so release
-1.3 is not signed off. After a step that was tried in the ECO and taken out again, the same
+faults and record not applicable). The miss stood in signoff/pending until the run of 898c2b6
+below, so release 1.3 is not signed off. After a step that was tried in the ECO and taken out again, the same
 checkout, brought to 0e0c751 (equal RTL, constraints and flow, with the pending row and records
 added), ran `make signoff` again from the ECO stage on. It repeated the ECO and every figure of
 the run of 98b5e6f, every own check passed again, and the command printed SIGNOFF OPEN (28
-passed, open: goals). The 1.3 column gives the run of 98b5e6f, runs/signoff.csv the figures of the
-rerun, and runs/back_end.rst and runs/runs.rst the records (the figures of 1.0 and 1.1 are in the
+passed, open: goals). The 1.3 column gives the run of 98b5e6f, runs/signoff.csv at 0e0c751 the
+figures of the rerun, and runs/back_end.rst and runs/runs.rst the records (the figures of 1.0 and 1.1 are in the
 history at 4b28c0f and c4aa79a).
 
 After release 1.3, one more fault of the receive port's RTL was mended (90e7504), with a bench
@@ -46,7 +46,8 @@ scan chains by clock leaf after the tree, for fewer shift hold buffers (doc/plan
 A clean clone of 90e7504 beside the lock ran the flow through the tree stage, and its checkout,
 brought to 898c2b6, ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` from the scan order
 on. That layout met the cell area goal (757,214 um2) and setup and hold, but the command gave
-**SIGNOFF FAIL** on the scan inputs and one SRAM pin's slew, and `check-clocks`, `check-scan` and
+**SIGNOFF FAIL** on the scan inputs, one SRAM pin's slew and the pending row of the cell area
+goal, which that run no longer needed, and `check-clocks`, `check-scan` and
 `check-final-floorplan` failed. The scan order had cut nine chains off their scan_in ports, and
 the tree stage had hung clock gates on the clock pin's own net, which made the core tree 0.8 ns
 late. Both are mended in the flow (e268000, 620522d) and listed in signoff/pending, but no layout
@@ -55,7 +56,7 @@ runs/signoff.csv holds the figures of 898c2b6.
 
 | Figure | 1.3, 98b5e6f | 898c2b6 (receive mend, scan order; not a release) |
 |---|---|---|
-| Sign-off command | SIGNOFF FAIL on the cell area goal alone | SIGNOFF FAIL: `structure` (9 scan_in unread), `electrical` (`A_REN` of ring bank 1, 0.617 ns against 0.595 ns) |
+| Sign-off command | SIGNOFF FAIL on the cell area goal alone | SIGNOFF FAIL: `structure` (9 scan_in unread), `electrical` (`A_REN` of ring bank 1, 0.617 ns against 0.595 ns), `goals` (the area row in signoff/pending had nothing to hold) |
 | Cell area, goal at most 760,000 um2 | **761,785 um2 (missed)** | 757,214 um2 |
 | Hold buffers inserted by the ECO | 440 | 197 |
 | Setup, func and shift; hold at the fast corner | +0.059, +22.539, +0.046 ns | +0.165, +22.450, +0.044 ns |
