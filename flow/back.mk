@@ -36,6 +36,9 @@ export BACK_HOLD_MARGIN = 0.05
 export BACK_ECO_HOLD_MARGIN = 0.08
 export BACK_ECO_LONG_BUFFER = sg13g2_buf_8
 export BACK_ECO_REACH = 150
+# A register whose setup still misses by less than this once the ECO's nets are routed again gets its clock
+# delayed, in ns.
+export BACK_SETUP_ECO_MARGIN = 0.05
 export BACK_REPAIR_PASSES = 50
 export BACK_SLEW_MARGIN = 40
 export BACK_CAP_MARGIN = 40
@@ -84,11 +87,14 @@ BACK_CLOCK_ECO_SETTINGS = $(foreach name,BACK_CLOCK_ECO_ROUNDS BACK_CLOCK_ECO_SK
   BACK_HANG_REACH BACK_HANG_TOLERANCE BACK_CTS_CLUSTER_SIZE BACK_DIODE,$(name)=$($(name)))
 BACK_ECO_INPUTS = $(FLOW_RESULTS)/5_2_clock.odb $(FLOW_RESULTS)/5_2_clock_slow.spef $(FLOW_RESULTS)/5_2_clock_fast.spef \
   $(FLOW_STAGE) $(BACK_DIR)/scripts/eco.tcl $(BACK_DIR)/scripts/eco_procs.tcl
-BACK_FINISH_INPUTS = $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/finish.tcl
+BACK_SETUP_ECO_INPUTS = $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/setup_eco.tcl \
+  $(BACK_DIR)/scripts/eco_procs.tcl $(BACK_DIR)/scripts/extract.tcl
+BACK_SETUP_ECO_SETTINGS = $(foreach name,BACK_SETUP_ECO_MARGIN BACK_TREE_BUFFERS BACK_ECO_HOLD_MARGIN BACK_DIODE,$(name)=$($(name)))
+BACK_FINISH_INPUTS = $(FLOW_RESULTS)/5_4_setup.odb $(FLOW_STAGE) $(BACK_DIR)/scripts/finish.tcl
 BACK_VIEW_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef \
   $(FLOW_STAGE) $(BACK_DIR)/scripts/views.tcl $(BACK_DIR)/scripts/sdc_views.tcl
 
-.PHONY: cts scan-order grt route clock-eco eco finish views check-clocks check-gate-enables check-topmetal2 clean-back
+.PHONY: cts scan-order grt route clock-eco eco setup-eco finish views check-clocks check-gate-enables check-topmetal2 clean-back
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 scan-order: $(FLOW_RESULTS)/4_3_scan.odb
@@ -96,6 +102,7 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 clock-eco: $(FLOW_RESULTS)/5_2_clock.odb
 eco: $(FLOW_RESULTS)/5_3_eco.odb
+setup-eco: $(FLOW_RESULTS)/5_4_setup.odb
 finish: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/reports/6_final.png
 views: $(BACK_VIEWS)/zenith_sar_slow.lib $(BACK_VIEWS)/zenith_sar_fast.lib $(BACK_VIEWS)/zenith_sar.lef \
   $(BACK_VIEWS)/zenith_sar.gds $(BACK_VIEWS)/zenith_sar.v \
@@ -116,6 +123,8 @@ $(FLOW_STAMPS)/clock_eco.sha: $(BACK_CLOCK_ECO_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_CLOCK_ECO_INPUTS),$(BACK_CLOCK_ECO_SETTINGS))
 $(FLOW_STAMPS)/eco.sha: $(BACK_ECO_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_ECO_INPUTS),$(BACK_ROUTE_SETTINGS) BACK_ECO_HOLD_MARGIN=$(BACK_ECO_HOLD_MARGIN) BACK_ECO_LONG_BUFFER=$(BACK_ECO_LONG_BUFFER) BACK_ECO_REACH=$(BACK_ECO_REACH))
+$(FLOW_STAMPS)/setup_eco.sha: $(BACK_SETUP_ECO_INPUTS) flow-stamp-force
+	$(call back_stamp,$(BACK_SETUP_ECO_INPUTS),$(BACK_SETUP_ECO_SETTINGS))
 $(FLOW_STAMPS)/finish.sha: $(BACK_FINISH_INPUTS) flow-stamp-force
 	$(call back_stamp,$(BACK_FINISH_INPUTS),)
 $(FLOW_STAMPS)/views.sha: $(BACK_VIEW_INPUTS) flow-stamp-force
@@ -165,6 +174,11 @@ $(FLOW_RESULTS)/5_2_clock.odb $(FLOW_RESULTS)/5_2_clock_slow.spef $(FLOW_RESULTS
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(call RUN_STAGE,eco,5_3_eco)
 
+# setup misses left by the ECO's routes, judged on its extracted layout
+$(FLOW_RESULTS)/5_4_setup.odb: $(FLOW_STAMPS)/setup_eco.sha
+	$(call RUN_STAGE,extract,5_4_extract) EXTRACT_INPUT=5_3_eco EXTRACT_OUTPUT=5_3_eco
+	$(call RUN_STAGE,setup_eco,5_4_setup)
+
 # final database, netlist, abstract and parasitics
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v \
 $(FLOW_RESULTS)/6_final_slow.spef $(FLOW_RESULTS)/6_final_fast.spef $(BACK_VIEWS)/zenith_sar.lef &: $(FLOW_STAMPS)/finish.sha
@@ -212,7 +226,8 @@ check-topmetal2: $(FLOW_RESULTS)/6_final.gds
 
 clean-back:
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_STAMPS)/cts.sha $(FLOW_STAMPS)/scan.sha \
-	  $(FLOW_STAMPS)/grt.sha $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/extract.sha $(FLOW_STAMPS)/clock_eco.sha $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/finish.sha $(FLOW_STAMPS)/views.sha
+	  $(FLOW_STAMPS)/grt.sha $(FLOW_STAMPS)/route.sha $(FLOW_STAMPS)/extract.sha $(FLOW_STAMPS)/clock_eco.sha $(FLOW_STAMPS)/eco.sha $(FLOW_STAMPS)/setup_eco.sha \
+	  $(FLOW_STAMPS)/finish.sha $(FLOW_STAMPS)/views.sha
 	rm -rf $(BACK_VIEWS)
 
 # stage pictures

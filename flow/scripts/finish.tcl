@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] stage.tcl]
 set ::clock_tree_built 1
-open_stage $results/5_3_eco.odb
+open_stage $results/5_4_setup.odb
 set views $::env(BACK_VIEWS_DIR)
 file mkdir $views
 
