@@ -1397,6 +1397,15 @@ gated net. The voice port registers stay, since their interfaces' windows are th
 changed nets are routed again and extracted, at most twice, and the database with the least
 core skew goes on to the hold ECO. A layout whose core skew is within 0.56 ns is left as it is.
 
+The hold ECO sizes cells for setup with a margin of 0.3 ns and then routes its touched nets again,
+which can take a path below zero once more. A setup ECO therefore reads the hold ECO's extracted
+layout, and each register whose setup slack at the slow corner is still below 50 ps gets
+``sg13g2_buf_4`` pads in front of its clock pin, as many as the pads' measured delay needs for
+that margin. A register is padded only where the hold slack of each of its data inputs (scan
+input included) and the setup slack of its own launches keep the margin with the pads' delay
+added, and where its clock stays no later than the core's latest sink, so that the core skew and
+insertion delay do not grow. No data net is touched.
+
 The enable path ends at the gate's latch, which closes at the rising edge at the gate. The gate
 is clocked ahead of its registers by its depth, which at the slow corner is about 0.35 ns for a
 gate that drives its registers directly, 0.7 to 1.1 ns with one level of leaf buffers below it

@@ -410,3 +410,13 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - 0 (sign-off drc)
      - 35,500 placed
      - 757,214 (sign-off)
+   * - The clean clone of 8d1aecd, run through the hold ECO, its checkout brought to 36e804a, make signoff from the setup ECO on (:doc:`back_end`)
+     - 36e804a
+     - GDS, SIGNOFF PASS; ``check-clocks`` failed (core skew 1.783 ns, insertion 3.861 ns), every other own check passed
+     - +0.086 / 0.0 (sign-off)
+     - +22.652 (sign-off)
+     - +0.068 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 35,549 placed
+     - 757,483 (sign-off)

@@ -41,29 +41,24 @@ figures of the rerun, and runs/back_end.rst and runs/runs.rst the records (the f
 history at 4b28c0f and c4aa79a).
 
 After release 1.3, one more fault of the receive port's RTL was mended (90e7504), with a bench
-test that fails without the mend (runs/repairs.rst), and the flow gained a stage that orders the
-scan chains by clock leaf after the tree, for fewer shift hold buffers (doc/plan.rst, *Clocks and modes*).
-A clean clone of 90e7504 beside the lock ran the flow through the tree stage, and its checkout,
-brought to 898c2b6, ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` from the scan order
-on. That layout met the cell area goal (757,214 um2) and setup and hold, but the command gave
-**SIGNOFF FAIL** on the scan inputs, one SRAM pin's slew and the pending row of the cell area
-goal, which that run no longer needed, and `check-clocks`, `check-scan` and
-`check-final-floorplan` failed. The scan order had cut nine chains off their scan_in ports, and
-the tree stage had hung clock gates on the clock pin's own net, which made the core tree 0.8 ns
-late. Both are mended in the flow (e268000, 620522d) and listed in signoff/pending, but no layout
-has been routed with the mends, so the current commit has no layout of its own (Status below).
-runs/signoff.csv holds the figures of 898c2b6.
+test that fails without the mend (runs/repairs.rst). The flow gained a stage that orders the
+scan chains by clock leaf after the tree, for fewer shift hold buffers (doc/plan.rst, *Clocks and
+modes*), and a setup ECO after the hold ECO that delays the clock of a register still short of
+setup on the extracted layout (doc/plan.rst, *Clock gating*). A clean clone of 8d1aecd beside the
+lock ran the flow through the hold ECO, and its checkout, brought to 36e804a (4464897's flow
+with signoff/pending brought up to date), ran `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=12` from the setup ECO on. runs/signoff.csv holds the figures of that run.
 
-| Figure | 1.3, 98b5e6f | 898c2b6 (receive mend, scan order; not a release) |
+| Figure | 1.3, 98b5e6f | 36e804a (receive mend, scan order, setup ECO; not a release) |
 |---|---|---|
-| Sign-off command | SIGNOFF FAIL on the cell area goal alone | SIGNOFF FAIL: `structure` (9 scan_in unread), `electrical` (`A_REN` of ring bank 1, 0.617 ns against 0.595 ns), `goals` (the area row in signoff/pending had nothing to hold) |
-| Cell area, goal at most 760,000 um2 | **761,785 um2 (missed)** | 757,214 um2 |
-| Hold buffers inserted by the ECO | 440 | 197 |
-| Setup, func and shift; hold at the fast corner | +0.059, +22.539, +0.046 ns | +0.165, +22.450, +0.044 ns |
-| Core skew and insertion (`check-clocks`) | 0.576 / 2.673 ns | **0.628 / 3.557 ns (missed)** |
-| voice_tx port registers, within 150 ps | 102 ps | **186 ps (missed)** |
-| Scan chains (`check-scan`) | 12 of 12 | **9 of 12 cut off their scan_in** |
-| Placed cells, power at the typical corner | 35,893, 25.9 mW | 35,500, 28.8 mW |
+| Sign-off command | SIGNOFF FAIL on the cell area goal alone | **SIGNOFF PASS** (29 passed); `check-clocks` failed on the core skew and insertion delay |
+| Cell area, goal at most 760,000 um2 | **761,785 um2 (missed)** | 757,483 um2 |
+| Hold buffers inserted by the ECO | 440 | 241 |
+| Setup, func and shift; hold at the fast corner | +0.059, +22.539, +0.046 ns | +0.086, +22.652, +0.068 ns |
+| Core skew and insertion (`check-clocks`) | 0.576 / 2.673 ns | **1.783 / 3.861 ns (missed)** |
+| voice_tx port registers, within 150 ps | 102 ps | 136 ps |
+| Scan chains (`check-scan`) | 12 of 12 | 12 of 12 (6,942 flops) |
+| Placed cells, power at the typical corner | 35,893, 25.9 mW | 35,549, 28.7 mW |
 
 | Target | 1.2, 112dcc7 (clean clone, SIGNOFF PASS, check-clocks missed on the core skew) | 1.3, 98b5e6f (clean clone, SIGNOFF FAIL on the cell area goal alone, every own check passed) | Source |
 |---|---|---|---|
@@ -144,9 +139,10 @@ hand-off views come from the rerun of the same checkout at 0e0c751 (runs/back_en
 script or patch of an earlier ECO is left that this layout no longer needs: the hold ECO
 (flow/scripts/eco.tcl) and the clock ECO (flow/scripts/clock_eco.tcl) both run in `make`.
 
-No release follows 1.3 yet. The receive mend of 90e7504 and the flow changes after it have no
-layout that passes the sign-off command, so they are not released, and the hand-off views of
-release 1.3 stay those of 0e0c751.
+No release follows 1.3 yet. The layout of 36e804a, with the receive mend of 90e7504 and the flow
+changes after it, gives SIGNOFF PASS, but `check-clocks` fails on the core skew and insertion
+delay, so it is not released, no hand-off views were made from it, and those of release 1.3 stay
+those of 0e0c751. Its final layout is runs/setup_eco_layout_36e804a.png.
 
 ## Status
 
@@ -157,20 +153,26 @@ Since release 1.3, closed:
   `reset_lengths`) failed at 12 of its 19 reset times on the RTL of b94efa9 and passes on
   90e7504; the function checks of the command (bench, coverage, mutants) passed on the working
   tree at 5fb4ef0.
+- Setup at the slow corner is met on the layout of 36e804a: +0.086 ns in func, hold +0.068 ns at
+  the fast corner, with the setup ECO padding the clock of one capture register
+  (runs/back_end.rst, *Setup ECO after the hold ECO*).
+- The cell area goal is met (757,483 um2 against 760,000 um2), every scan_in port reaches its
+  chain (sign-off `structure`), and no pin is over its slew limit (sign-off `electrical`) on
+  the layout of 36e804a.
 
 Since release 1.3, open:
 
-- No layout of the current commit exists. Its flow differs from the run of 898c2b6 in two
-  mends that have not been routed: the scan order keeps every chain on its scan_in (e268000), and
-  no gate is hung on a clock port's own net (620522d). Every row of signoff/pending comes from
-  the run of 898c2b6: the unread scan inputs, the slew of one SRAM pin (not diagnosed), the core
-  insertion delay (3.557 ns), the core skew (0.628 ns), the voice_tx port window (186 ps) and
-  the two scan checks.
-- The cell area goal was met only by the run of 898c2b6 (757,214 um2), whose tree carried
-  about 150 more padding buffers than release 1.3's and whose chains were cut, so the area of a
-  layout that passes the other checks is not known. The scan order cut the ECO's hold buffers
-  from 440 to 197 there, and the trials on release 1.3's tree stage database are in
-  runs/back_end.rst.
+- The core tree is late on the layout of 36e804a: `check-clocks` reads the core registers at
+  2.078 to 3.861 ns, a skew of 1.783 ns against 0.6 ns and an insertion delay of 3.861 ns
+  against 2.7 ns. The trim already read them at 2.340 to 3.749 ns at placement estimates, with no
+  gate hung on `clk_core`, and the clock ECO could not move the latest group, the registers of
+  `u_playout_writer.pack_second` (4.4 ns in its reading), because no cell above them sits on an
+  ungated net. The cause within the tree stage and the trim is not found. Both misses are listed
+  in signoff/pending.
+- The setup ECO meets setup by delaying the clock of the capture register
+  (`u_tx_packer.stage5_octets[4]`, two pads). The data path, the header CRC over a word from the
+  tx pool's read register, is not shortened, and the hold ECO's sizing could not bring it to its
+  0.3 ns margin on this layout.
 - The parser takes the port's synchronized flag in the first three cycles of a flush. The third
   cycle is for a first synchronizer stage that misses the rise, which no zero-delay simulation
   shows, so no test covers it.
