@@ -345,8 +345,109 @@ proc split_fanout {nets} {
 }
 puts "clock nets split: [split_fanout [clock_nets [concat $roots $gated_roots]]] copies"
 
+# gated trees that reach far
+# The builder centres a gate's tree on the box of its registers and moves buffers that fall on a macro to
+# its edge, so where a register lies apart from the rest the buffers can stand far from all of them. Of the
+# 25 registers of u_playout_writer.pack_second, 24 stand in one row beside their gate and one 300 um away;
+# the builder's buffers stood 200 um off the row, every register then got a leaf buffer of its own, and
+# the tree below the gate read 1.26 ns at placement estimates and 2.4 ns routed, 1.14 ns of it in the gate,
+# whose weak output drove 200 um of wire. A gated tree with a wire from a driver to a load longer than the
+# sink reach is drawn again here like the reset trees: leaves of 8 at most within the cluster diameter, each
+# level at the centroid of what it drives.
+proc tree_reach {net} {
+  set reach 0
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      set reach [expr {max($reach, [tree_reach [[$inst getFirstOutput] getNet]])}]
+    }
+  }
+  return $reach
+}
+set redrawn 0
+foreach name $gated_roots {
+  set net [$block findNet $name]
+  set reach [tree_reach $net]
+  if {$reach <= $::env(BACK_SINK_REACH) * $dbu} {
+    continue
+  }
+  lassign [loads_through_buffers $net] loads buffers
+  foreach inst $buffers {
+    set output [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  foreach iterm $loads {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  set first $::tree_buffers
+  set top [build_tree $loads gate_tree $::env(BACK_CTS_CLUSTER_SIZE) [expr {$::env(BACK_CTS_CLUSTER_DIAMETER) * $dbu}]]
+  $top connect $net
+  for {set index $first} {$index < $::tree_buffers} {incr index} {
+    [$block findNet gate_tree_net_$index] setSigType CLOCK
+  }
+  incr redrawn
+  puts [format "gated tree %s: %d sinks reached %.0f um, %d buffers taken out, %d placed" $name [llength $loads] \
+    [expr {$reach / double($dbu)}] [llength $buffers] [expr {$::tree_buffers - $first}]]
+}
+puts "gated trees drawn again: $redrawn"
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+
+# A gate's weak output drives no long wire. The legalizer can put a gate's first buffer far from it where
+# the rows round the gate are full, as in the channels between the SRAM rows. A gate whose output reaches
+# a load farther than the hang reach is moved beside the centroid of its loads and legalized again; its
+# clock input is hung below like any other gate's.
+set moved {}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$gated getAvgXY] found gate_x gate_y
+  set points {}
+  set reach 0
+  foreach iterm [[$gated getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y]
+      set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+    }
+  }
+  if {[llength $points] == 0 || $reach <= $::env(BACK_HANG_REACH) * $dbu} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+  lassign [clear_of_macros $x $y] x y
+  $inst setLocation $x $y
+  lappend moved [list $inst [expr {$reach / double($dbu)}]]
+}
+if {[llength $moved] > 0} {
+  detailed_placement
+}
+foreach entry $moved {
+  lassign $entry inst reach
+  lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+  set reach_now 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set reach_now [expr {max($reach_now, abs($x - $gate_x) + abs($y - $gate_y))}]
+    }
+  }
+  puts [format "clock gate %s: output reached %.0f um, moved beside its loads, %.0f um now" [$inst getName] $reach     [expr {$reach_now / double($dbu)}]]
+}
+puts "clock gates moved beside their loads: [llength $moved]"
 save_stage 4_1_cts
 
 # The constraints are read again with the tree built, so that clocks are propagated and the port delays
