@@ -1210,6 +1210,13 @@ fed from a buffer in the gap between the upper row's macros, because routes from
 across the rows go around the macros. Reset and scan enable are buffered as trees at fanout 8,
 like the clocks.
 
+The tree builder draws each gated branch as an H-tree over the box of its registers. Where one
+register lies apart from the rest, or the box's centre falls on a macro, the builder's buffers are
+legalized far from the registers, and the gate's weak output then drives a long wire. A gated tree
+with a wire from a driver to a load longer than 150 um is therefore drawn again, with leaves of at
+most 8 registers within 50 um and each upper buffer at the centroid of what it drives, and a gate
+whose own output still reaches a load farther than 100 um is moved beside the centroid of its loads.
+
 A gated branch or a port subtree is hung where its registers meet the mean arrival of the other
 registers of its clock, and that mean is measured again after each buffer is added, because a
 branch hung on an upper net loads that net and delays everything below it. No branch is hung on
