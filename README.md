@@ -167,8 +167,12 @@ Since release 1.3, open:
   against 2.7 ns. The trim already read them at 2.340 to 3.749 ns at placement estimates, with no
   gate hung on `clk_core`, and the clock ECO could not move the latest group, the registers of
   `u_playout_writer.pack_second` (4.4 ns in its reading), because no cell above them sits on an
-  ungated net. The cause within the tree stage and the trim is not found. Both misses are listed
-  in signoff/pending.
+  ungated net. Both misses are listed in signoff/pending. Cause, read on that run's databases:
+  24 of those 25 registers stand in the channel between two SRAM rows and one 300 um away, the
+  tree builder's buffers for their gate were legalized 200 um off the row, and the gate's weak
+  output drove that wire (1.14 ns through the gate once routed). The tree stage of 0694948 draws
+  such gated trees again and moves a gate beside its loads (doc/plan.rst, *Clocking*); a clean
+  clone of 0694948 is in the flow, and its layout has not yet been through `make signoff`.
 - The setup ECO meets setup by delaying the clock of the capture register
   (`u_tx_packer.stage5_octets[4]`, two pads). The data path, the header CRC over a word from the
   tx pool's read register, is not shortened, and the hold ECO's sizing could not bring it to its
