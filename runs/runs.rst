@@ -420,3 +420,13 @@ Area is the standard-cell area after the stage, without the macros (815,428 um2)
      - 0 (sign-off drc)
      - 35,549 placed
      - 757,483 (sign-off)
+   * - make signoff, clean clone beside the lock of 4d2d694 (the tree stage of 0694948) (:doc:`back_end`)
+     - 4d2d694
+     - GDS, SIGNOFF PASS; ``check-clocks`` failed (core skew 0.706 ns, insertion 2.737 ns, voice_tx window 241 ps), every other own check passed
+     - +0.310 / 0.0 (sign-off)
+     - +22.452 (sign-off)
+     - +0.058 (sign-off, fast)
+     - 0
+     - 0 (sign-off drc)
+     - 35,798 placed
+     - 758,697 (sign-off)

@@ -47,18 +47,25 @@ modes*), and a setup ECO after the hold ECO that delays the clock of a register 
 setup on the extracted layout (doc/plan.rst, *Clock gating*). A clean clone of 8d1aecd beside the
 lock ran the flow through the hold ECO, and its checkout, brought to 36e804a (4464897's flow
 with signoff/pending brought up to date), ran `make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_JOBS=12` from the setup ECO on. runs/signoff.csv holds the figures of that run.
+SIGNOFF_JOBS=12` from the setup ECO on.
 
-| Figure | 1.3, 98b5e6f | 36e804a (receive mend, scan order, setup ECO; not a release) |
-|---|---|---|
-| Sign-off command | SIGNOFF FAIL on the cell area goal alone | **SIGNOFF PASS** (29 passed); `check-clocks` failed on the core skew and insertion delay |
-| Cell area, goal at most 760,000 um2 | **761,785 um2 (missed)** | 757,483 um2 |
-| Hold buffers inserted by the ECO | 440 | 241 |
-| Setup, func and shift; hold at the fast corner | +0.059, +22.539, +0.046 ns | +0.086, +22.652, +0.068 ns |
-| Core skew and insertion (`check-clocks`) | 0.576 / 2.673 ns | **1.783 / 3.861 ns (missed)** |
-| voice_tx port registers, within 150 ps | 102 ps | 136 ps |
-| Scan chains (`check-scan`) | 12 of 12 | 12 of 12 (6,942 flops) |
-| Placed cells, power at the typical corner | 35,893, 25.9 mW | 35,549, 28.7 mW |
+The tree stage of 0694948 draws again every gated tree that reaches far and moves a clock gate
+beside its loads (doc/plan.rst, *Clocking*). A clean clone of 4d2d694 (that flow, with documents
+added) beside the lock ran `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` in 361 minutes.
+The command gave SIGNOFF PASS and every own check passed but `check-clocks`, so the full build is
+not signed off. runs/signoff.csv holds the figures of that run.
+
+| Figure | 1.3, 98b5e6f | 36e804a (receive mend, scan order, setup ECO; not a release) | 4d2d694 (tree stage of 0694948; not a release) |
+|---|---|---|---|
+| Sign-off command | SIGNOFF FAIL on the cell area goal alone | **SIGNOFF PASS** (29 passed); `check-clocks` failed on the core skew and insertion delay | **SIGNOFF PASS** (29 passed); `check-clocks` failed on the core skew, insertion delay and voice_tx window |
+| Cell area, goal at most 760,000 um2 | **761,785 um2 (missed)** | 757,483 um2 | 758,697 um2 |
+| Hold buffers inserted by the ECO | 440 | 241 | 202 |
+| Clock pads of the setup ECO | no setup ECO | 2 | none |
+| Setup, func and shift; hold at the fast corner | +0.059, +22.539, +0.046 ns | +0.086, +22.652, +0.068 ns | +0.310, +22.452, +0.058 ns |
+| Core skew and insertion (`check-clocks`) | 0.576 / 2.673 ns | **1.783 / 3.861 ns (missed)** | **0.706 / 2.737 ns (missed)** |
+| voice_tx port registers, within 150 ps | 102 ps | 136 ps | **241 ps (missed)** |
+| Scan chains (`check-scan`) | 12 of 12 | 12 of 12 (6,942 flops) | 12 of 12 (6,942 flops) |
+| Placed cells, power at the typical corner | 35,893, 25.9 mW | 35,549, 28.7 mW | 35,798, 28.0 mW |
 
 | Target | 1.2, 112dcc7 (clean clone, SIGNOFF PASS, check-clocks missed on the core skew) | 1.3, 98b5e6f (clean clone, SIGNOFF FAIL on the cell area goal alone, every own check passed) | Source |
 |---|---|---|---|
@@ -139,10 +146,12 @@ hand-off views come from the rerun of the same checkout at 0e0c751 (runs/back_en
 script or patch of an earlier ECO is left that this layout no longer needs: the hold ECO
 (flow/scripts/eco.tcl) and the clock ECO (flow/scripts/clock_eco.tcl) both run in `make`.
 
-No release follows 1.3 yet. The layout of 36e804a, with the receive mend of 90e7504 and the flow
-changes after it, gives SIGNOFF PASS, but `check-clocks` fails on the core skew and insertion
-delay, so it is not released, no hand-off views were made from it, and those of release 1.3 stay
-those of 0e0c751. Its final layout is runs/setup_eco_layout_36e804a.png.
+No release follows 1.3 yet. The layouts of 36e804a and of 4d2d694, with the receive mend of
+90e7504 and the flow changes after it, give SIGNOFF PASS, but `check-clocks` fails on both, so
+neither is released. The run of 4d2d694 made hand-off views with `make views`, which are not
+released. The current hand-off views are therefore still those of release 1.3, from 0e0c751, and
+they lack the receive mend of 90e7504. The final layouts are runs/setup_eco_layout_36e804a.png
+and runs/tree_layout_0694948.png.
 
 ## Status
 
@@ -162,21 +171,23 @@ Since release 1.3, closed:
 
 Since release 1.3, open:
 
-- The core tree is late on the layout of 36e804a: `check-clocks` reads the core registers at
-  2.078 to 3.861 ns, a skew of 1.783 ns against 0.6 ns and an insertion delay of 3.861 ns
-  against 2.7 ns. The trim already read them at 2.340 to 3.749 ns at placement estimates, with no
-  gate hung on `clk_core`, and the clock ECO could not move the latest group, the registers of
-  `u_playout_writer.pack_second` (4.4 ns in its reading), because no cell above them sits on an
-  ungated net. Both misses are listed in signoff/pending. Cause, read on that run's databases:
-  24 of those 25 registers stand in the channel between two SRAM rows and one 300 um away, the
-  tree builder's buffers for their gate were legalized 200 um off the row, and the gate's weak
-  output drove that wire (1.14 ns through the gate once routed). The tree stage of 0694948 draws
-  such gated trees again and moves a gate beside its loads (doc/plan.rst, *Clocking*); a clean
-  clone of 0694948 is in the flow, and its layout has not yet been through `make signoff`.
-- The setup ECO meets setup by delaying the clock of the capture register
-  (`u_tx_packer.stage5_octets[4]`, two pads). The data path, the header CRC over a word from the
-  tx pool's read register, is not shortened, and the hold ECO's sizing could not bring it to its
-  0.3 ns margin on this layout.
+- The core tree misses its skew and insertion delay on the layout of 4d2d694: `check-clocks`
+  reads the core registers at 2.031 to 2.737 ns, a skew of 0.706 ns against 0.6 ns and an
+  insertion delay of 2.737 ns against 2.7 ns (36e804a: 1.783 and 3.861 ns). The late
+  `pack_second` tree of 36e804a is mended by the tree stage of 0694948. The trim then left the
+  pool buffers' link and next-octets gates, tx_packer octet gates and parser entry gates late
+  (core 2.306 to 3.311 ns at its estimates). By its log, each gate was within 0.05 ns of the mean
+  when it was hung, and later hangings and pads on the same nets delayed it again. The two clock
+  ECO rounds ended at 0.710 ns. Two
+  more rounds, run outside the flow on copies, reached 0.612 ns. Both misses are listed in signoff/pending
+  (runs/back_end.rst, *make signoff of 0694948*).
+- The voice_tx port registers spread 241 ps from their mean on the layout of 4d2d694, against a
+  window of 150 ps (136 ps on 36e804a); the trim already read them at 2.407 to 2.668 ns. The
+  cause is not read yet. It is listed in signoff/pending.
+- On the layout of 36e804a the setup ECO met setup by delaying the clock of the capture register
+  (`u_tx_packer.stage5_octets[4]`, two pads); on that of 4d2d694 it padded nothing (+0.310 ns).
+  The data path, the header CRC over a word from the tx pool's read register, is not shortened,
+  and the hold ECO's sizing could not bring it to its 0.3 ns margin on the layout of 36e804a.
 - The parser takes the port's synchronized flag in the first three cycles of a flush. The third
   cycle is for a first synchronizer stage that misses the rise, which no zero-delay simulation
   shows, so no test covers it.
@@ -208,7 +219,8 @@ Release 1.3, open:
   RTL of c4aa79a, before the receive mend, and the test was added after the last full `make
   bench-vcc` (112dcc7). Whether the test or the RTL is wrong at four VCCs is not found yet. The
   released configuration has two VCCs, where the run passes.
-- The tree stage takes about 100 minutes, most of it hanging some 400 gates again one by one.
+- The tree stage takes about 160 minutes and the trim about 80 on the run of 4d2d694, most of it
+  hanging some 400 gates again one by one.
 - The extraction of short wrong-way Metal2 jogs can leave a net's extracted network open while its
   wire and LVS are whole (one shared tie net in the clean clone of c7d0b5c). The later runs had no
   such net, but the cause is not mended.
@@ -313,7 +325,8 @@ layout), `check-gate-enables` (no clock gate's enable traced back to an input po
 electromigration of the grid from the sign-off IR currents). It fails unless the command prints
 SIGNOFF PASS and every own check passes. The run of 4b28c0f took 101 minutes in all, about an
 hour of it for the flow on 8 threads, that of 112dcc7 199 minutes, 111 of them in the tree
-stage, and that of 98b5e6f 206 minutes, 98 in the tree stage and 12 in the clock ECO. `make signoff SIGNOFF_FLAGS=--record` also writes the
+stage, that of 98b5e6f 206 minutes, 98 in the tree stage and 12 in the clock ECO, and that of
+4d2d694 361 minutes, 162 in the tree stage and 77 in the trim. `make signoff SIGNOFF_FLAGS=--record` also writes the
 run's figures to runs/signoff.csv.
 
 The hand-off views, from `make views`, are in `build/views`:
